@@ -712,13 +712,23 @@ obstructs Metal1 to Metal4 over its whole area, and leaves only Metal5
 (horizontal) free above it. Turned by 90 degrees its pins could be left only by
 wrong-way Metal2, so the banks are placed R0 or MX. The banks form two columns
 of four rows, with the rows paired so that their pin edges face two horizontal
-channels. The array is centered across the rows with 60 um between its
+channels. The array is centered across the rows with 120 um between its
 columns. Rows 6/7 and 0/1 lie on the lower and upper edges of the core rows.
 Rows 4/5 and 2/3 meet back to back near the middle and keep 5 um apart,
 because the SRAMs' Metal2 obstructions reach within 0.025 um of that edge
 against a 0.21 um spacing rule. The two channels share the rest of the height,
 (2,948.40 - 4 x 626.70 - 5) / 2 = 218.3 um each. Positions are snapped to the
 0.48 um site pitch across and the 0.42 um track pitch up.
+
+Only Metal5 crosses a bank, and only horizontally, so the central gap is the
+one vertical passage through the array, and the middle rows (banks 2 to 5)
+form a block 1,255 um tall. With a 60 um gap and logic free to spread over the
+channels, global routing overflowed by about 29,000 over that block (run
+isb_core-grt-1). The gap is therefore 120 um, and soft placement blockages
+keep the global placer out of the gap and out of the middle of each channel,
+leaving each bank a 60 um band along its pin edge for its own registers. Tree
+and repair buffers may still be legalized there. With these, global routing
+ends with no overflow at 16% of the routing resources (run isb_core-grt-2).
 
 .. list-table:: Banks at the estimated outline (lower left corner of each SRAM,
    in ``isb_core`` coordinates)

@@ -52,7 +52,8 @@ check-floorplan: isb_core-place
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  $(CORE_RESULTS)/3_place.odb flow/isb_core/config.mk
 
-# The check must fail on a bank turned R90 and on signals allowed up to TopMetal1.
+# The check must fail on a bank turned R90, on signals allowed up to TopMetal1 and on a
+# cut scan chain.
 check-floorplan-bad: isb_core-place
 	mkdir -p build/flow
 	PLACED_ODB=$(CORE_RESULTS)/3_place.odb TURNED_ODB=build/flow/3_place_turned.odb \
@@ -61,6 +62,10 @@ check-floorplan-bad: isb_core-place
 	  build/flow/3_place_turned.odb flow/isb_core/config.mk $(CORE_RESULTS)/1_synth.odb
 	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  $(CORE_RESULTS)/3_place.odb tests/cases/check_floorplan/topmetal1.mk
+	PLACED_ODB=$(CORE_RESULTS)/3_place.odb CUT_ODB=build/flow/3_place_cut.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/cut_chain.tcl
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  build/flow/3_place_cut.odb flow/isb_core/config.mk $(CORE_RESULTS)/1_synth.odb
 
 early-core: isb_core-place
 	signoff run signoff/isb_core.toml --early $(CORE_RESULTS)/3_place.odb --out build/signoff-early-core
@@ -101,3 +106,6 @@ isb_core-cts: isb_core-place
 isb_core-grt: isb_core-cts
 	scripts/stage.sh isb_core-grt "build/stamps/isb_core-cts $(CORE_FLOW_INPUTS)" \
 	  bash -c "$(CORE_ORFS) clean_route && $(CORE_ORFS) do-grt"
+
+# isb_chip from floorplan to GDS
+-include flow/chip.mk

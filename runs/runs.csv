@@ -3,3 +3,4 @@ isb_core-place-0,b5d7283 without the scheduler change,3_place,-1.99,-11.6,,,,,co
 isb_core-place-1,b5d7283,3_place,-0.31,-2.34,,,,4622827,core_clk at slow with ideal clocks and placement parasitics; htx_clk -1.24 is the ideal forwarded clock
 isb_core-cts-1,e7970c5 with flow/isb_core/cts.tcl,4_cts,-0.93,-9.87,-1.06,,,4785115,slow corner alone; internal groups meet; misses are htx and bc ports
 isb_core-grt-1,e7970c5 with flow/isb_core/cts.tcl and grt.tcl,5_1_grt (stopped),,,,28966,,,overflow not converging; SRAMs block Metal1 to Metal4 and only the 60 um column gap crosses the array
+isb_core-grt-2,see runs/isb_core-grt-2.rst,5_1_grt (stopped),0.150,0.0,-1.266,0,,,gap 120 um and soft blockages; setup after repair at global route; hold repair crashed (signal 11)

@@ -10,8 +10,9 @@ import odb
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 3.0
 KEEPOUT = 300.0
-COLUMN_GAP = 60.0
+COLUMN_GAP = 120.0
 BACK_TO_BACK_GAP = 5.0
+CHAINS = 4
 SRAM = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
 # bank: (column, row from the south, orientation)
@@ -194,6 +195,64 @@ for inst in flops:
 if not flops:
     problems.append("no flip-flop found")
 report("scan flops", problems, f"{len(flops)} scan flops")
+
+
+# scan chains: traced back from each scan_out through SCD pins, buffers and lockup latches
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+problems = []
+lengths = []
+chained = 0
+for chain in range(CHAINS):
+    port = block.findBTerm(f"scan_out[{chain}]")
+    net = port.getNet() if port else None
+    length = 0
+    last = driver_of(net) if net else None
+    while last is not None and re.match(r"sg13g2_(buf|dlygate)", last.getMaster().getName()):
+        last = driver_of(last.findITerm("A").getNet())
+    if last is None or not last.getMaster().getName().startswith("sg13g2_sdf"):
+        problems.append(f"scan_out[{chain}] is not driven by a scan flop")
+        lengths.append(0)
+        continue
+    if re.search(r"(sync|rst)_stage1", last.getName()):
+        problems.append(f"chain {chain} ends on {last.getName()}")
+    inst = last
+    seen = set()
+    while inst is not None and inst.getName() not in seen:
+        seen.add(inst.getName())
+        master = inst.getMaster().getName()
+        if master.startswith("sg13g2_sdf"):
+            length += 1
+            pin = inst.findITerm("SCD")
+        elif master.startswith("sg13g2_dllrq"):
+            pin = inst.findITerm("D")
+        elif re.match(r"sg13g2_(buf|dlygate)", master):
+            pin = inst.findITerm("A")
+        else:
+            problems.append(f"chain {chain} passes {master} {inst.getName()}")
+            break
+        net = pin.getNet()
+        if net is None:
+            problems.append(f"chain {chain} is open at {inst.getName()}")
+            break
+        if any(bterm.getName() == f"scan_in[{chain}]" for bterm in net.getBTerms()):
+            inst = None
+            break
+        inst = driver_of(net)
+    if inst is not None:
+        problems.append(f"chain {chain} does not start at scan_in[{chain}]")
+    lengths.append(length)
+    chained += length
+if chained != len(flops):
+    problems.append(f"{chained} of {len(flops)} scan flops in chains")
+if lengths and max(lengths) - min(lengths) > 1:
+    problems.append(f"chains unbalanced: {lengths}")
+report("scan chains", problems, "lengths " + " ".join(str(length) for length in lengths))
 
 # routing layers in the flow settings
 settings = dict(re.findall(r"^\s*export\s+(MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*\??=\s*(\S+)", config_path.read_text(), re.M))

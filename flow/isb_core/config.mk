@@ -12,7 +12,7 @@ export NUM_CORES = 4
 
 # sources and constraints
 export VERILOG_FILES = $(filter-out %/isb_chip.v,$(wildcard $(PROJECT_DIR)/rtl/*.v))
-export SDC_FILE = $(CORE_FLOW_DIR)/func.sdc
+export SDC_FILE = $(CORE_FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 
 # SRAM views at every corner. The Liberty files are run-time copies (flow.mk) with
@@ -53,6 +53,7 @@ export SKIP_REPORT_METRICS = 1
 # placement
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW_DIR)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(CORE_FLOW_DIR)/legal_checks.tcl
 
@@ -69,7 +70,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # The flow unsets SDC_FILE before this stage, so the hook gets the path under its own name.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CORE_FLOW_DIR)/cts.tcl
-export CORE_SDC_FILE = $(CORE_FLOW_DIR)/func.sdc
+export CORE_SDC_FILE = $(CORE_FLOW_DIR)/flow.sdc
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

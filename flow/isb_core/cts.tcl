@@ -24,6 +24,44 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 report_corner_slack "after the tree"
 
+# The tree builder delays each bank's SRAM gate to match the registers, which clocks the
+# SRAM 0.6 ns after its own data registers and takes that from the read stage. The SRAM
+# gate moves to the data gate's clock net (fanout 8 at most), and the delay chain that
+# fed it alone is removed.
+foreach sram_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_sram_gate*] {
+    set sram_inst [sta::sta_to_db_inst $sram_gate]
+    set data_name [string map {u_sram_gate u_data_gate} [get_full_name $sram_gate]]
+    set data_inst [sta::sta_to_db_inst [get_cells $data_name]]
+    set target [[$data_inst findITerm CLK] getNet]
+    if {[llength [$target getITerms]] > 8} {
+        continue
+    }
+    set clock_pin [$sram_inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $target
+
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {![string match delaybuf* [$driver getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $upstream
+    }
+}
+
+# The forwarded clocks leave through the buf_1 that every port got, which the tree
+# builder and repair leave alone on a clock net. Their data ports have buf_8 drivers.
+foreach port {bc_clk htx_clk} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $port] -filter "direction == output"]]
+    replace_cell $driver sg13g2_buf_8
+}
+estimate_parasitics -placement
+report_corner_slack "after the SRAM gates and port drivers"
+
 # Forwarded clocks take their latency from both corners in this session, so repair
 # chases windows that are not there (htx_clk) and hold misses that one corner at a time
 # does not show (bc_clk, divided). Their outputs are kept out of repair here and judged

@@ -1,3 +1,9 @@
-# Global routing on Metal2 to Metal5 with 30% of each layer held back for detailed routing
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
+# Global routing on Metal2 to Metal5
+#
+# Metal2 carries every cell pin and the SRAM pins, so the router keeps half of it back
+# for detailed routing. The upper layers keep less.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.2
+set_global_routing_layer_adjustment Metal5 0.2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

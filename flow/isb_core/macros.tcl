@@ -1,6 +1,6 @@
 # Buffer bank placement
 #
-# The banks stand in two columns of four rows, with a 60 um gap between the columns
+# The banks stand in two columns of four rows, with a 120 um gap between the columns
 # and the array centred between the west and east logic columns. Every signal pin is
 # on the bank's bottom edge, so each row is R0 (pins down) or MX (pins up), and the
 # rows pair up with their pin edges facing two horizontal channels:
@@ -43,7 +43,7 @@ proc snap {value pitch direction} {
     return [expr {$direction eq "up" ? ceil($value / $pitch - 1e-9) * $pitch : floor($value / $pitch + 1e-9) * $pitch}]
 }
 
-set column_gap 60.0
+set column_gap 120.0
 set back_to_back_gap 5.0
 set array_width [expr {2 * $bank_width + $column_gap}]
 set west_x [snap [expr {($core_left + $core_right - $array_width) / 2}] 0.48 down]
@@ -70,3 +70,21 @@ foreach {bank x y orientation} $plan {
 }
 puts [format "channels: south %.2f um, north %.2f um" \
     [expr {$row_45 - $row_67 - $bank_height}] [expr {$row_01 - $row_23 - $bank_height}]]
+
+# Soft blockages keep the global placer out of the central gap and out of the middle of
+# each channel, so that those stay free for the crossbar wires and the clock trunk. Each
+# bank keeps a band of 60 um along its pin edge for its own registers. Without them the
+# placer spread unrelated logic over the whole array, and global routing overflowed
+# over the middle rows. Legalization may still put tree and repair buffers there.
+set band 60.0
+set gap_left [expr {$west_x + $bank_width}]
+set soft_blockages [list \
+    $gap_left $core_bottom $east_x $core_top \
+    $west_x [expr {$row_67 + $bank_height + $band}] [expr {$east_x + $bank_width}] [expr {$row_45 - $band}] \
+    $west_x [expr {$row_23 + $bank_height + $band}] [expr {$east_x + $bank_width}] [expr {$row_01 - $band}]]
+foreach {x0 y0 x1 y1} $soft_blockages {
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    puts [format "soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}

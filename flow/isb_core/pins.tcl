@@ -16,17 +16,17 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 
 # free stretches of the north and south edges, from the placed banks
-set array_left $die_width
-set array_right 0.0
+set bank_boxes {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set array_left [expr {min($array_left, double([$box xMin]) / $dbu)}]
-    set array_right [expr {max($array_right, double([$box xMax]) / $dbu)}]
+    lappend bank_boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
-set bank_width [expr {($array_right - $array_left - 60.0) / 2}]
-set gap_left [expr {$array_left + $bank_width}]
-set gap_right [expr {$gap_left + 60.0}]
+set bank_boxes [lsort -real -index 0 $bank_boxes]
+set array_left [lindex $bank_boxes 0 0]
+set array_right [lindex $bank_boxes end 1]
+set gap_left [lindex $bank_boxes 0 1]
+set gap_right [lindex $bank_boxes end 0]
 set keepout_left [expr {$core_right - 300.0}]
 set stretches {
     north {}
