@@ -17,9 +17,11 @@ two columns of four banks with the channels between their pin edges, logic in
 the west and east columns and the channels, the 300 x 300 um keep-out at the
 southeast corner.*
 
-The design is **not signed off**. It has been taken through placement of
-`isb_core` and the pad-ring floorplan of `isb_chip`; clock tree, routing, GDS
-and the full `signoff` run are the next work.
+The design is **not signed off**. `isb_core` has been taken through scan
+stitching, a clock tree and a global route without overflow (run
+isb_core-grt-2, commit a30136f); `isb_chip` through the pad-ring floorplan.
+Hold repair, detailed routing, GDS and the full `signoff` run are the next
+work.
 
 ## Targets and results
 
@@ -38,6 +40,9 @@ and the full `signoff` run are the next work.
 | static IR drop | 2% in isb_core, 1% from pads | not run yet | |
 | DRC, LVS, antennas | clean | not run yet | |
 | per-bank report (routed length, worst slack) | delivered | not run yet | |
+| global route of `isb_core` | no overflow | 0 overflow, 16% of resources used, setup WNS +0.150 ns after repair (two corners loaded) | runs/isb_core-grt-2.rst, a30136f |
+| hold at global route | no violation | 1,396 endpoints, WNS -1.266 ns, mostly scan inputs; repair stopped with signal 11 | same run |
+| scan chains | four, balanced | 1,687, 1,688, 1,688, 1,688 registers, 6 lockup latches (check_floorplan) | same run |
 
 Figures marked as runs name the record under runs/. The SRAM's timing comes
 from its Liberty views at all three corners.
@@ -53,8 +58,11 @@ at both levels, with mutants at `isb_core`;
 constraints by mode; `isb_core` through detailed placement within 5% of the
 period; the `isb_chip` pad ring around the core outline.
 
-Open: clock tree, routing and GDS of both levels; the complete `signoff` run
-at both levels; scan chain stitching and the scan shift simulation; flat
+Open: hold repair, detailed routing and GDS of both levels; the complete
+`signoff` run at both levels; the scan shift simulation (tests/scan/run.sh
+exists and fails on all four chains of a development netlist, with about half
+the bits wrong and no delay matching, cause not found; it is not in
+`make test`); flat
 timing across the levels; the four-state simulation; the per-bank report; IR
 drop; coverage; the partition's timing views; RTL freeze. signoff/pending lists
 what sign-off does not yet pass.
