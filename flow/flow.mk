@@ -74,11 +74,6 @@ early-core: isb_core-place
 isb_chip-synth:
 	$(CHIP_ORFS) $(CHIP_RESULTS)/1_2_yosys.v
 
-isb_chip-floorplan: isb_chip-synth isb_core-abstract
-	CORE_LEF=$(CORE_WORK)/views/isb_core.lef OUTLINE_MK=$(CHIP_WORK)/outline.mk \
-	  openroad -no_init -no_splash -exit flow/isb_chip/outline.tcl
-	$(CHIP_ORFS) floorplan
-
 early-chip: isb_chip-synth
 	signoff run signoff/isb_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/signoff-early-chip
 

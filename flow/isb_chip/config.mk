@@ -34,7 +34,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan: isb_core's outline, ringed by 45 um for the core ring, the pads, the bond
-# pads and the seal ring (chip_outline.tcl writes outline.mk)
+# pads and the seal ring (outline.tcl writes outline.mk)
 -include $(WORK_HOME)/outline.mk
 export PLACE_SITE = CoreSite
 export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pads.tcl
