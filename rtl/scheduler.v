@@ -194,10 +194,24 @@ module scheduler #(
     wire        count_forward;
     wire [14:0] phase_error;
 
-    assign count_diff = itp_convert_count - count_next[13:0];
+    // An ITP whose phase reaches the end of the current interval belongs to the
+    // next one: its phase is reduced by the length of the interval that the ITP
+    // counts (its parity), and its count
+    // increased by one, before the count correction.
+    wire [13:0] length_last;
+    wire        itp_late;
+    wire [13:0] itp_phase_taken;
+    wire [13:0] itp_count_taken;
+
+    assign length_last = itp_convert_count[0] ? LAST_ODD : LAST_EVEN;
+    assign itp_late = (itp_phase > length_last);
+    assign itp_phase_taken = itp_late ? (itp_phase - length_last - 14'd1) : itp_phase;
+    assign itp_count_taken = itp_late ? (itp_convert_count + 14'd1) : itp_convert_count;
+
+    assign count_diff = itp_count_taken - count_next[13:0];
     assign count_corrected = count_next + {{2{count_diff[13]}}, count_diff};
     assign count_forward = !count_diff[13] && (count_diff != 14'd0);
-    assign phase_error = {1'b0, itp_phase} - {1'b0, phase_next};
+    assign phase_error = {1'b0, itp_phase_taken} - {1'b0, phase_next};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -206,7 +220,7 @@ module scheduler #(
             boundary <= 1'b0;
         end else if (itp_apply) begin
             timer_count <= count_corrected;
-            timer_phase <= itp_phase;
+            timer_phase <= itp_phase_taken;
             boundary <= natural || count_forward;
         end else begin
             timer_count <= count_next;
