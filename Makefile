@@ -6,6 +6,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: test unit-buffer unit-link unit-ring unit-hostio bench-core bench-chip
 .PHONY: core-checks model clean fourstate fourstate-bad
@@ -53,3 +54,34 @@ fourstate:
 fourstate-bad:
 	tests/cases/fourstate/drop_bc_reset.sh rtl build/fourstate/bad_rtl
 	! tests/fourstate/run.sh build/fourstate/bad_rtl
+
+# Sign-off of both levels from the sources: isb_core to GDS and its views, its full
+# sign-off run, then isb_chip to GDS and its run, then the project's own scripts,
+# which read both runs.
+.PHONY: signoff signoff-core signoff-chip views scan-sim
+
+signoff-core: isb_core-final
+	signoff run signoff/isb_core.toml --out build/signoff/isb_core
+
+signoff-chip: isb_chip-gds
+	signoff run signoff/isb_chip.toml --out build/signoff/isb_chip
+
+scan-sim: isb_core-final
+	tests/scan/run.sh $(CORE_RESULTS)/6_final.v build/scan-final
+
+signoff:
+	scripts/run_checks.sh isb_core-views signoff-core isb_chip-gds signoff-chip \
+	  scan-sim project-checks project-checks-bad
+
+# Hand-off views: each level's GDS, netlist, SPEF and SDC, and isb_core's LEF and
+# Liberty for every corner
+VIEWS = build/views
+views: isb_core-views isb_chip-gds
+	mkdir -p $(VIEWS)
+	cp $(CORE_VIEWS_DIR)/isb_core.lef $(CORE_VIEWS_DIR)/isb_core_slow.lib $(CORE_VIEWS_DIR)/isb_core_typ.lib \
+	  $(CORE_VIEWS_DIR)/isb_core_fast.lib $(VIEWS)/
+	for stem in gds v spef sdc; do \
+	  cp $(CORE_RESULTS)/6_final.$$stem $(VIEWS)/isb_core.$$stem || exit 1; \
+	  cp $(CHIP_RESULTS)/6_final.$$stem $(VIEWS)/isb_chip.$$stem || exit 1; \
+	done
+	ls -l $(VIEWS)

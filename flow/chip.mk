@@ -19,7 +19,7 @@ CHIP_SCRIPT = RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) CHIP_FLOW_
 CHIP_FLOORPLAN_INPUTS = $(CHIP_RESULTS)/1_2_yosys.v $(CORE_VIEWS)/isb_core.lef \
   $(addprefix flow/isb_chip/,config.mk func.sdc outline.tcl pad_plan.tcl pads.tcl core_macro.tcl pdn.tcl diode_rows.tcl)
 
-isb_chip-floorplan: isb_chip-synth
+isb_chip-floorplan: isb_chip-synth isb_core-views
 	scripts/stage.sh isb_chip-floorplan "$(CHIP_FLOORPLAN_INPUTS)" \
 	  bash -c "CORE_LEF=$(CORE_VIEWS)/isb_core.lef OUTLINE_MK=$(CHIP_WORK)/outline.mk \
 	    openroad -no_init -no_splash -exit flow/isb_chip/outline.tcl && \

@@ -25,8 +25,13 @@ $(CORE_WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 # Each stage runs again only when the content of its inputs changed, since a
 # checkout laid anew gives every file a new date (scripts/stage.sh).
-CORE_SYNTH_INPUTS = rtl/*.v flow/isb_core/config.mk flow/isb_core/func.sdc $(SRAM_LIBS)
-CORE_FLOW_INPUTS = flow/isb_core/* flow/isb_chip/pad_plan.tcl
+CORE_SYNTH_INPUTS = rtl/*.v flow/isb_core/config.mk flow/isb_core/func.sdc flow/isb_core/flow.sdc $(SRAM_LIBS)
+CORE_FLOORPLAN_INPUTS = $(addprefix flow/isb_core/,outline.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl) \
+  flow/isb_chip/pad_plan.tcl
+CORE_PLACE_INPUTS = $(addprefix flow/isb_core/,scan_chains.tcl place_checks.tcl io_cells.tcl legal_checks.tcl)
+CORE_CTS_INPUTS = flow/isb_core/cts.tcl
+CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl
+CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl
 
 isb_core-synth: $(SRAM_LIBS)
 	scripts/stage.sh isb_core-synth "$(CORE_SYNTH_INPUTS)" \
@@ -34,13 +39,13 @@ isb_core-synth: $(SRAM_LIBS)
 
 # The outline is computed from the synthesized area before the floorplan is made.
 isb_core-floorplan: isb_core-synth
-	scripts/stage.sh isb_core-floorplan "build/stamps/isb_core-synth $(CORE_FLOW_INPUTS)" \
+	scripts/stage.sh isb_core-floorplan "build/stamps/isb_core-synth $(CORE_FLOORPLAN_INPUTS)" \
 	  bash -c "RESULTS_DIR=$(CORE_RESULTS) OUTLINE_MK=$(CORE_WORK)/outline.mk \
 	    openroad -no_init -no_splash -exit flow/isb_core/outline.tcl && \
 	    $(CORE_ORFS) clean_floorplan && $(CORE_ORFS) do-floorplan"
 
 isb_core-place: isb_core-floorplan
-	scripts/stage.sh isb_core-place "build/stamps/isb_core-floorplan $(CORE_FLOW_INPUTS)" \
+	scripts/stage.sh isb_core-place "build/stamps/isb_core-floorplan $(CORE_PLACE_INPUTS)" \
 	  bash -c "$(CORE_ORFS) clean_place && $(CORE_ORFS) do-place"
 
 isb_core-abstract: isb_core-place
@@ -95,12 +100,39 @@ isb_core-place-picture: isb_core-place
 .PHONY: isb_core-cts isb_core-grt
 
 isb_core-cts: isb_core-place
-	scripts/stage.sh isb_core-cts "build/stamps/isb_core-place $(CORE_FLOW_INPUTS)" \
+	scripts/stage.sh isb_core-cts "build/stamps/isb_core-place $(CORE_CTS_INPUTS)" \
 	  bash -c "$(CORE_ORFS) clean_cts && $(CORE_ORFS) do-cts"
 
 isb_core-grt: isb_core-cts
-	scripts/stage.sh isb_core-grt "build/stamps/isb_core-cts $(CORE_FLOW_INPUTS)" \
+	scripts/stage.sh isb_core-grt "build/stamps/isb_core-cts $(CORE_GRT_INPUTS)" \
 	  bash -c "$(CORE_ORFS) clean_route && $(CORE_ORFS) do-grt"
+
+# Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
+# eight threads, pinned here so that it repeats.
+.PHONY: isb_core-route isb_core-final isb_core-views
+
+isb_core-route: isb_core-grt
+	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
+	  bash -c "$(CORE_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+
+isb_core-final: isb_core-route
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-route" \
+	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
+
+# Hand-off views of the routed block: the abstract with the ports' antenna areas, and
+# a timing view for each corner, each corner in an OpenROAD session of its own.
+CORE_VIEWS_DIR = $(CORE_WORK)/views
+isb_core-views: isb_core-final
+	mkdir -p $(CORE_VIEWS_DIR)
+	CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_LEF=$(CORE_VIEWS_DIR)/isb_core.lef \
+	  STDCELL_LEF=$(PLATFORM_LEFS)/sg13g2_stdcell.lef \
+	  openroad -no_init -no_splash -exit flow/isb_core/abstract.tcl
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_SPEF=$(CORE_RESULTS)/6_final.spef \
+	    SRAM_LIB_DIR=$(CORE_WORK)/lib VIEW_DIR=$(CORE_VIEWS_DIR) CORE_FLOW_DIR=$(CURDIR)/flow/isb_core \
+	    openroad -no_init -no_splash -exit flow/isb_core/views.tcl || exit 1; \
+	done
+	cp $(CORE_RESULTS)/6_final.gds $(CORE_RESULTS)/6_final.v $(CORE_RESULTS)/6_final.spef $(CORE_VIEWS_DIR)/
 
 # isb_chip from floorplan to GDS
 -include flow/chip.mk

@@ -55,6 +55,7 @@ export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CORE_FLOW_DIR)/scan_chains.tcl
 export POST_GLOBAL_PLACE_TCL = $(CORE_FLOW_DIR)/place_checks.tcl
+export PRE_DETAIL_PLACE_TCL = $(CORE_FLOW_DIR)/io_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(CORE_FLOW_DIR)/legal_checks.tcl
 
 # clock tree
@@ -77,3 +78,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(CORE_FLOW_DIR)/grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CORE_FLOW_DIR)/grt.tcl
+
+
+# detailed route and the final stages
+include $(CORE_FLOW_DIR)/route.mk

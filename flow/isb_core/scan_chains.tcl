@@ -2,9 +2,12 @@
 #
 # In test mode every register runs on core_clk, but through four trees (core_clk and
 # the lrx_clk, hclk and spi_sclk muxes) and on both edges (the DDR captures and
-# launches). Registers are grouped by tree and edge, each group is ordered along a
-# serpentine of 100 um rows, and the groups are laid end to end and cut into four
-# chains of equal length. Where a chain passes from one group to the next, a lockup
+# launches). Registers are grouped by tree and edge, and inside a group by the clock
+# gate that feeds them, since the tree builder balances gated branches only coarsely
+# and every step between branches needs hold repair. Each branch is ordered along a
+# serpentine of 100 um rows, branches follow each other by their centres along the
+# same serpentine, and the groups are laid end to end and cut into four chains of
+# equal length. Where a chain passes from one group to the next, a lockup
 # latch on the launching register's clock holds the bit for half a cycle. No chain may
 # end on a synchronizer's first stage, since that stage may drive nothing but the next.
 
@@ -17,10 +20,11 @@ set row_pitch [expr {100.0 * $dbu}]
 # clock tree and edge of a register, traced from its clock pin to a port or clock mux
 proc clock_group {clock_net} {
     set edge rise
+    set gate ungated
     set net $clock_net
     while 1 {
         if {[llength [$net getBTerms]]} {
-            return "[[lindex [$net getBTerms] 0] getName] $edge"
+            return [list "[[lindex [$net getBTerms] 0] getName] $edge" $gate]
         }
         set driver ""
         foreach iterm [$net getITerms] {
@@ -36,23 +40,36 @@ proc clock_group {clock_net} {
         switch -glob $master {
             sg13g2_inv_* { set edge [expr {$edge eq "rise" ? "fall" : "rise"}]; set input A }
             sg13g2_buf_* { set input A }
-            sg13g2_slgcp_* { set input CLK }
-            sg13g2_mux2_* { return "[$inst getName] $edge" }
+            sg13g2_slgcp_* {
+                if {$gate eq "ungated"} {
+                    set gate [$inst getName]
+                }
+                set input CLK
+            }
+            sg13g2_mux2_* { return [list "[$inst getName] $edge" $gate] }
             default { error "scan: clock net [$net getName] is driven by $master" }
         }
         set net [[$inst findITerm $input] getNet]
     }
 }
 
-# registers by group, each group along its serpentine
+# registers by group and clock gate
 set groups {}
+set branches {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
-    set group [clock_group [[$inst findITerm CLK] getNet]]
+    lassign [clock_group [[$inst findITerm CLK] getNet]] group gate
     lassign [$inst getLocation] x y
     set row [expr {int($y / $row_pitch)}]
     set position [expr {$row % 2 ? -$x : $x}]
-    dict lappend groups $group [list $row $position $inst]
+    dict lappend groups $group $inst
+    dict lappend branches [list $group $gate] [list $row $position $inst $x $y]
+}
+
+# serpentine key of a point
+proc serpentine {x y row_pitch} {
+    set row [expr {int($y / $row_pitch)}]
+    return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 
 # the largest group first, so that most chains stay inside core_clk's own tree
@@ -66,10 +83,27 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
 }
 set sequence {}
 foreach group $group_order {
-    set members [lsort -integer -index 0 [lsort -real -index 1 [dict get $groups $group]]]
-    puts [format "scan: group %-40s %5d registers" $group [llength $members]]
-    foreach member $members {
-        lappend sequence [list [lindex $member 2] $group]
+    set centres {}
+    dict for {key members} $branches {
+        if {[lindex $key 0] ne $group} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 3]}]
+            set sum_y [expr {$sum_y + [lindex $member 4]}]
+        }
+        set count [llength $members]
+        lappend centres [concat [serpentine [expr {$sum_x / $count}] [expr {$sum_y / $count}] $row_pitch] [list $key]]
+    }
+    set centres [lsort -integer -index 0 [lsort -real -index 1 $centres]]
+    puts [format "scan: group %-40s %5d registers, %3d clock branches" $group \
+        [llength [dict get $groups $group]] [llength $centres]]
+    foreach centre $centres {
+        set key [lindex $centre 2]
+        set members [lsort -integer -index 0 [lsort -real -index 1 [dict get $branches $key]]]
+        foreach member $members {
+            lappend sequence [list [lindex $member 2] $group]
+        }
     }
 }
 

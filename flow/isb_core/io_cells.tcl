@@ -1,0 +1,140 @@
+# Forwarded-clock interfaces next to their ports
+#
+# The placer spread the htx DDR cells and the bc_tx registers over up to 1.5 mm from
+# their ports, so each bit of a forwarded interface had its own wire length and the
+# window at the pins could not close. Each output's last register (or DDR cell: two
+# registers and the XOR) moves next to its port, in a row along the edge, and the
+# buffers that repair left between it and the port's own buffer are removed. The tree
+# then gives these registers leaves of their own at the edge.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+set forwarded {}
+foreach pattern {htx_clk htx_data* htx_mark* bc_clk bc_data* bc_ctl} {
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend forwarded $bterm
+        }
+    }
+}
+
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "io_cells: net [$net getName] has no driver"
+}
+
+set removed {}
+set moved 0
+foreach bterm $forwarded {
+    set port_buffer [output_driver [$bterm getNet]]
+    if {![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+        error "io_cells: [$bterm getName] is not driven by a buffer"
+    }
+
+    # buffers between the register or XOR and the port's buffer
+    set source [output_driver [[$port_buffer findITerm A] getNet]]
+    while {[string match sg13g2_buf_* [[$source getMaster] getName]]} {
+        lappend removed [$source getName]
+        set source [output_driver [[$source findITerm A] getNet]]
+    }
+    set cells [list $port_buffer $source]
+    if {[string match sg13g2_xor2_* [[$source getMaster] getName]]} {
+        foreach input {A B} {
+            lappend cells [output_driver [[$source findITerm $input] getNet]]
+        }
+    }
+
+    # inward from the port, 8 um a cell
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [expr {8 * $dbu}]
+    if {$x >= [$die xMax] - $dbu} {
+        set dx [expr {-$step}]; set dy 0
+    } elseif {$y >= [$die yMax] - $dbu} {
+        set dx 0; set dy [expr {-$step}]
+    } elseif {$x <= [$die xMin] + $dbu} {
+        set dx $step; set dy 0
+    } else {
+        set dx 0; set dy $step
+    }
+    set position 1
+    foreach inst $cells {
+        set cell_x [expr {$x + $position * $dx}]
+        set cell_y [expr {$y + $position * $dy}]
+        if {$dx == 0} {
+            set cell_x [expr {$cell_x - [[$inst getMaster] getWidth] / 2}]
+        }
+        $inst setLocation $cell_x $cell_y
+        $inst setPlacementStatus PLACED
+        incr position
+        incr moved
+    }
+}
+puts "io_cells: [llength $forwarded] forwarded outputs, $moved cells moved to their ports, [llength $removed] buffers removed"
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Each last register's Q also feeds its DDR cell's other register, its own toggle
+# logic and the next register on its scan chain, wherever those lie. A buffer beside
+# the register takes those loads, so that the register drives only its XOR or port
+# buffer, with the same light load in every bit and in the forwarded clocks.
+set isolated 0
+foreach bterm $forwarded {
+    set port_buffer [output_driver [$bterm getNet]]
+    set source [output_driver [[$port_buffer findITerm A] getNet]]
+    set registers $source
+    set kept [$port_buffer findITerm A]
+    if {[string match sg13g2_xor2_* [[$source getMaster] getName]]} {
+        set registers {}
+        foreach input {A B} {
+            lappend registers [output_driver [[$source findITerm $input] getNet]]
+        }
+    }
+    foreach register $registers {
+        set q_net [[$register findITerm Q] getNet]
+        set loads {}
+        foreach iterm [$q_net getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getInst] eq $source || $iterm eq $kept} continue
+            lappend loads [sta_pin $iterm]
+        }
+        if {![llength $loads]} continue
+        lassign [$register getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$q_net getName]] -load_pins $loads \
+            -buffer_name io_isolate_$isolated -net_name io_isolate_${isolated}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr isolated
+    }
+}
+puts "io_cells: $isolated register outputs isolated from their other loads"
+
+# The back channel launches its data on the core_clk edge that also toggles bc_clk's
+# divider, and the data must change at least 0.56 ns after bc_clk at the pins. Both
+# leave through the same kind of register and buffer, so each data bit gets four delay
+# cells ahead of its port buffer: about 1.1 ns at the fast corner and 2.4 ns at the
+# slow one, against 5 ns of setup slack there.
+set delayed 0
+foreach bterm $forwarded {
+    if {![string match bc_data* [$bterm getName]] && [$bterm getName] ne "bc_ctl"} continue
+    set port_buffer [output_driver [$bterm getNet]]
+    lassign [$port_buffer getLocation] x y
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set input [$port_buffer findITerm A]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [[$input getNet] getName]] \
+            -load_pins [sta_pin $input] -buffer_name io_delay_$delayed -net_name io_delay_${delayed}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr delayed
+    }
+}
+puts "io_cells: $delayed delay cells on the back channel's data"
