@@ -386,8 +386,9 @@ make the latency vary by up to about 2 cycles.
 For example, an ITP with delta 300 (5.0 us) gives ``floor(10,500 / 24) + 12 =
 449``. If the timer's own phase at that moment is 447, the phase error is 2
 cycles. Hosts send ITPs near the start of an interval, but a late one can give
-a phase at or above the current interval's length. That ITP is taken as
-belonging to the next interval: its phase is reduced by the length and its
+a phase at or above the length of the interval that its count names (10,937
+cycles for an even count, 10,938 for an odd one). That ITP is taken as
+belonging to the next interval: its phase is reduced by that length and its
 count increased by one before the count correction.
 
 The count is corrected by ``diff``, the difference between the ITP's count and
@@ -567,15 +568,17 @@ A domain reset enters both sides of its FIFOs at once, and the far side leaves
 it only after the core side, because its synchronizer waits for the core side's
 net. The port behind a domain takes no transfer while that domain is in reset.
 ``ring_mgr`` sees the link and host resets as inputs and acts on them as in
-Ring protocol. spi_cs_n high resets only the SPI bit counter, and the holding
-register is reset only by rst_n, because sclk may stop and spi_cs_n rise 25 ns
+Ring protocol. spi_cs_n high resets only the SPI bit counter and shift register,
+and the holding register is reset only by rst_n, because sclk may stop and spi_cs_n rise 25 ns
 after the last rising sclk edge, before core_clk has taken the request. A read
 has one dummy byte (400 ns) between command and data.
 
 The modes are ``func`` (test_mode = 0, scan_en = 0) and ``shift`` (test_mode =
 1, scan_en = 1). In test mode a clock mux per domain replaces lrx_clk, hclk and
 spi_sclk with core_clk, and all resets come straight from rst_n, with the soft
-resets ignored because ``regs`` carries scan data while shifting. Shift runs on
+resets ignored because ``regs`` carries scan data while shifting. The one
+exception is the SPI transfer reset from spi_cs_n, which stays active, so the
+tester holds spi_cs_n low while shifting. Shift runs on
 one clock at 25 MHz through four balanced chains (scan_in[3:0] to
 scan_out[3:0]) of about 1,700 flops each (estimate). No chain ends on the first
 stage of a synchronizer, and lockup latches join segments on different trees or

@@ -130,3 +130,19 @@ input_ns = [-0.02, 8.61]
 driver = "sg13g2_buf_8"
 load_ff = 37.0
 against = "pin"
+
+[[coverage.exclude]]
+module = "host_rd"
+text = ["default: begin"]
+reason = "state is only ever loaded with the six named codes, so codes 6 and 7 never occur and the default arm cannot be entered"
+
+[[coverage.exclude]]
+module = "buffer"
+text = ["if (s_req_ready) begin"]
+reason = "regs issues one S request per SPI transfer, so S requests are at least 400 ns apart, and one held at a bank waits only the few cycles that W and R take the bank, so no second S request stands in the port register behind it and s_req_ready never falls"
+
+[[extra_bench]]
+top = "isb_tb"
+files = ["rtl/isb_chip.v", "tb/isb_model.sv", "tb/isb_tb.sv"]
+plusargs = ["+test=late_itp"]
+timescale = "1ns/1ps"

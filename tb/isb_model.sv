@@ -8,6 +8,8 @@ package isb_model_pkg;
   localparam int ITP_LATENCY = 12;
   localparam int COUNTER_MAX = 16'hFFFF;
   localparam real INTERVAL_CYCLES = 10937.5;
+  localparam int INTERVAL_EVEN = 10937;
+  localparam int INTERVAL_ODD = 10938;
   localparam real HOST_INTERVAL_NS = 125000.0;
 
   // The commit of a frame is taken as certain this long after its end word left the pins.
@@ -170,6 +172,7 @@ package isb_model_pkg;
   class isb_request;
     int ep;
     realtime t_sample;
+    bit busy;
   endclass
 
   class isb_itp;
@@ -515,6 +518,7 @@ package isb_model_pkg;
       r = new();
       r.ep = ep;
       r.t_sample = t_sample;
+      r.busy = (ep < NUM_EP) && ctx[ep].busy;
       pending.push_back(r);
       requests_sent++;
     endfunction
@@ -563,7 +567,9 @@ package isb_model_pkg;
       if (ep_shown >= 0 && ep_shown != (r.ep & 15)) begin
         fail($sformatf("response shows endpoint %0d, the request was for endpoint %0d", ep_shown, r.ep));
       end
-      eligible = (r.ep < NUM_EP) && (ctx[r.ep].size != 0) && (!ctx[r.ep].busy || busy_unsure[r.ep]);
+      // A request sampled before a CTX_BASE write may have been granted
+      // before the context turned busy, unless it waited in the event FIFO.
+      eligible = (r.ep < NUM_EP) && (ctx[r.ep].size != 0) && (!ctx[r.ep].busy || busy_unsure[r.ep] || !r.busy);
       sure = 0;
       possible = 0;
       if (eligible) begin
@@ -862,10 +868,20 @@ package isb_model_pkg;
     function void take_itp(int itp_count, int delta, realtime t_sample);
       realtime t_take;
       int phase;
+      int length;
       int difference;
       int quality;
       t_take = t_sample + ITP_LATENCY * tc;
       phase = (delta * 35) / 24 + ITP_LATENCY;
+
+      // A late ITP, whose phase reaches the end of the interval that it
+      // counts, belongs to the next one. The length follows the ITP's count,
+      // because the local count may already have passed its boundary.
+      length = (itp_count & 1) ? INTERVAL_ODD : INTERVAL_EVEN;
+      if (phase >= length) begin
+        phase -= length;
+        itp_count = (itp_count + 1) & 16'h3FFF;
+      end
       quality = itp_quality(phase, t_take);
       if (!count_known) begin
         fail("bench: ITP sent while the local count is unknown");
@@ -929,7 +945,16 @@ package isb_model_pkg;
     // A back-channel word seen at the pins. Returns 1 for a natural boundary.
     function bit bc_word(int value, realtime t);
       real cycles;
-      take_itps(t);
+      bit natural_first;
+
+      // An ITP taken a few cycles before the word may have come just before
+      // or just after a natural boundary, and only the word's value tells.
+      natural_first = count_known && generated_count.size() == 0 && value == ((count + 1) & 16'hFFFF)
+                      && itps_sent.size() > 0 && itps_sent[0].count != (value & 16'h3FFF)
+                      && itps_sent[0].t_sample + (ITP_LATENCY + 4.0) * tc > t;
+      if (!natural_first) begin
+        take_itps(t);
+      end
       while (generated_count.size() > 0 && t > generated_latest[0]) begin
         fail($sformatf("no back-channel word for the count correction to %0d", generated_count[0]));
         void'(generated_count.pop_front());
@@ -965,6 +990,9 @@ package isb_model_pkg;
       count = value;
       count_known = 1;
       boundary_events(value);
+      if (natural_first) begin
+        take_itps(t);
+      end
       return 1;
     endfunction
   endclass

@@ -863,6 +863,7 @@ module isb_tb;
     bit [31:0] write_data;
     int stop_after;
     realtime start_at;
+    bit [31:0] tail;
   } spi_job_t;
 
   spi_job_t spi_jobs[$];
@@ -892,7 +893,7 @@ module isb_tb;
         #(job.start_at - $realtime);
       end
       total = job.read ? 48 : 40;
-      count = (job.stop_after > 0 && job.stop_after < total) ? job.stop_after : total;
+      count = (job.stop_after > 0) ? job.stop_after : total;
       shift_out = job.read ? {1'b1, job.address, 40'd0} : {1'b0, job.address, job.write_data, 8'd0};
       read_data = 0;
       expected = 0;
@@ -905,10 +906,10 @@ module isb_tb;
       #(SPI_HALF);
       for (int i = 1; i <= count; i++) begin
         sample = spi_miso;
-        if (job.read && i > 16) begin
+        if (job.read && i > 16 && i <= 48) begin
           read_data = {read_data[30:0], sample};
         end else if (checks_on && sample !== 1'b0) begin
-          fail($sformatf("spi_miso is not 0 at bit %0d of a %s", i, job.read ? "read" : "write"));
+          fail($sformatf("spi_miso is not 0 at bit %0d of a %s of %0d clocks", i, job.read ? "read" : "write", count));
         end
         spi_sclk = 1;
         if (i == 1) begin
@@ -920,7 +921,7 @@ module isb_tb;
         if (i == 16) begin
           spi_dummy_rise = $realtime;
         end
-        if (job.read && i == 12 && count == total) begin
+        if (job.read && i == 12 && count >= total) begin
           expected = model.reg_read(job.address, mask);
         end
         if (!job.read && i == total) begin
@@ -943,7 +944,7 @@ module isb_tb;
         #(SPI_HALF);
         spi_sclk = 0;
         if (i < count) begin
-          spi_mosi = shift_out[47 - i];
+          spi_mosi = (i < 48) ? shift_out[47 - i] : ((i >= 64 && i < 96) ? job.tail[95 - i] : 1'b0);
           #(SPI_HALF);
         end
       end
@@ -967,7 +968,7 @@ module isb_tb;
 
   task automatic spi_transfer(input bit read, input bit [6:0] address, input bit [31:0] write_data,
                               output bit [31:0] read_data, output bit [31:0] expected, output bit [31:0] mask,
-                              input int stop_after = 0, input realtime start_at = 0);
+                              input int stop_after = 0, input realtime start_at = 0, input bit [31:0] tail = 0);
     spi_job_t job;
     int ticket;
     job.read = read;
@@ -975,6 +976,7 @@ module isb_tb;
     job.write_data = write_data;
     job.stop_after = stop_after;
     job.start_at = start_at;
+    job.tail = tail;
     spi_jobs.push_back(job);
     spi_jobs_posted++;
     ticket = spi_jobs_posted;
@@ -1353,7 +1355,17 @@ module isb_tb;
   // ---------------------------------------------------------------------
   // resets: each domain alone in mid-traffic, and the first access after it
 
+  int htx_rises = 0;
+
+  initial begin
+    forever begin
+      @(posedge htx_clk);
+      htx_rises++;
+    end
+  end
+
   task automatic test_resets();
+    int rises;
     int cut_before;
     int windows_before;
     int tag;
@@ -1493,6 +1505,21 @@ module isb_tb;
     drain(ep);
     check_counters("at the end");
     check_contexts("at the end");
+
+    // In test mode core_clk replaces hclk, so htx_clk follows core_clk. The
+    // pin checks are switched off first, and the run ends here.
+    checks_on = 0;
+    rx_on = 0;
+    test_mode = 1;
+    #500;
+    rises = htx_rises;
+    #1000;
+    rises = htx_rises - rises;
+    test_mode = 0;
+    $display("htx_clk rose %0d times in 1 us of test mode", rises);
+    if (rises < int'($floor(1000.0 / core_period)) || rises > int'($ceil(1000.0 / core_period))) begin
+      fail($sformatf("htx_clk rose %0d times in 1 us of test mode, expected those of core_clk", rises));
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1540,10 +1567,47 @@ module isb_tb;
       #(1000.0 * random_range(4, 12));
     end
     finish_traffic(eps);
+
+    // A host reset while every context has a grant waiting behind a burst
+    // must return all of their released frames to READY.
+    set_burst(0, 3);
+    context_setup(1, 4000, 1000, 0, 2);
+    context_setup(3, 10000, 1500, 0, 2);
+    context_setup(4, 11500, 1500, 0, 2);
+    context_setup(5, 13000, 1500, 0, 2);
+    for (int i = 0; i < 3; i++) begin
+      void'(link_frame_next(0, 1024));
+    end
+    for (int e = 1; e < NUM_EP; e++) begin
+      void'(link_frame_next(e, random_range(100, 400)));
+      void'(link_frame_next(e, random_range(100, 400)));
+    end
+    wait_link_drained();
+    for (int e = 0; e < NUM_EP; e++) begin
+      request(e);
+    end
+    wait_burst_start(0);
+    land = rx_frame_start_time + random_range(30, 90) * HOST_PERIOD;
+    cut_before = model.cut_frames;
+    reg_write(REG_CONTROL, 2, land - SPI_WRITE_SPAN);
+    if (spi_last_rise - mark_seen_time > 50.0) begin
+      fail("bench: the host reset with grants for every context fell outside a frame");
+    end
+    #1000;
+    reg_write(REG_CONTROL, 0);
+    check_contexts("after a host reset with a grant waiting for every context");
+    if (model.cut_frames != cut_before + 1) begin
+      fail("the host reset with grants for every context cut no frame");
+    end
+    for (int e = 0; e < NUM_EP; e++) begin
+      set_burst(e, 1);
+      drain(e);
+    end
+
     $display("host outputs checked low in %0d host resets, the last change %0.1f ns after the CONTROL write",
              host_held_windows, host_quiet_delay_max);
-    if (host_held_windows != 5) begin
-      fail($sformatf("bench: host outputs checked in %0d of 5 host resets", host_held_windows));
+    if (host_held_windows != 6) begin
+      fail($sformatf("bench: host outputs checked in %0d of 6 host resets", host_held_windows));
     end
     if (model.frames_sent + model.cut_frames != model.frames_stored) begin
       fail($sformatf("%0d frames stored, %0d sent and %0d cut", model.frames_stored, model.frames_sent, model.cut_frames));
@@ -1558,6 +1622,7 @@ module isb_tb;
   task automatic test_link_errors();
     int tag;
     bit [31:0] header;
+    bit [7:0] bytes[$];
     context_setup(0, 0, 2000, 0, 1);
     context_setup(1, 2048, 2000, 0, 1);
     context_setup(2, 4096, 2000, 0, 1);
@@ -1619,6 +1684,26 @@ module isb_tb;
     void'(link_frame(2, 0, 50, 0, 0, 0, 0, CODE_PAYLOAD));
     link_idle(4);
     void'(link_frame(2, 0, 17));
+    link_idle(2);
+    link_push(CODE_START, CODE_IDLE, random32(), -1, -1, 0);
+    link_idle(2);
+    void'(link_frame(2, 1, 20));
+    link_idle(2);
+
+    // a start half beside an idle half inside a frame with a good CRC
+    tag = link_next_tag++;
+    header = {4'd0, 12'd2, 4'd2, 1'b0, 11'd12};
+    for (int i = 0; i < 12; i++) begin
+      bytes.push_back(8'(random32()));
+    end
+    link_push(CODE_START, CODE_START, header, tag, 2, 0);
+    link_push(CODE_PAYLOAD, CODE_PAYLOAD, {bytes[3], bytes[2], bytes[1], bytes[0]}, tag, 2, 0);
+    link_push(CODE_START, CODE_IDLE, random32(), tag, 2, 0);
+    link_push(CODE_PAYLOAD, CODE_PAYLOAD, {bytes[7], bytes[6], bytes[5], bytes[4]}, tag, 2, 0);
+    link_push(CODE_PAYLOAD, CODE_PAYLOAD, {bytes[11], bytes[10], bytes[9], bytes[8]}, tag, 2, 0);
+    link_push(CODE_END, CODE_END, link_crc(header, bytes), tag, 2, 0);
+    link_idle(2);
+    void'(link_frame(2, 2, 30));
     link_idle(2);
 
     // sequence numbers
@@ -1690,6 +1775,7 @@ module isb_tb;
     int zero_before;
     int granted_before;
     int lengths[$];
+    int eps[$];
     int length;
     int need;
     context_setup(0, 0, 300, 0, 3);
@@ -1836,6 +1922,23 @@ module isb_tb;
       fail("unknown endpoints got other responses than zero-length ones");
     end
 
+    // Zero-length responses queued behind a burst fill the transmit FIFO
+    // faster than the host bus empties it.
+    void'(link_frame_next(2, 1024));
+    void'(link_frame_next(2, 1024));
+    wait_link_drained();
+    zero_before = zero_length_seen;
+    granted_before = responses_granted;
+    request(2);
+    eps = '{5, 6, 7, 9, 12, 15, 5, 6, 7, 9};
+    foreach (eps[i]) begin
+      request(eps[i]);
+    end
+    wait_host_idle();
+    if (responses_granted != granted_before + 1 || zero_length_seen != zero_before + 10) begin
+      fail("a burst and ten requests behind it: expected the burst, then ten zero-length responses");
+    end
+
     // bursts of 5 and 10 frames in every context
     for (int e = 0; e < NUM_EP; e++) begin
       context_setup(e, 4096 + 256 * e, 200, 0, 5);
@@ -1899,6 +2002,26 @@ module isb_tb;
       wait_host_idle();
       $display("burst of 10 frames of %0d bytes: %0d idle cycles between its frames", lengths[i], rx_gap_cycles - gaps_before);
     end
+
+    // Short frames read while the link writes another ring, so that host
+    // reads lose banks to link writes at frame ends.
+    context_setup(0, 4096, 8000, 0, 1);
+    set_burst(1, 15);
+    stream_eps = '{0};
+    stream_length = 1024;
+    stream_left = -1;
+    stream_on = 1;
+    for (int round = 0; round < 8; round++) begin
+      for (int f = 0; f < 15; f++) begin
+        void'(link_frame_next(1, random_range(17, 64), 0, 1));
+      end
+      wait_ready(1, 15);
+      request(1);
+      wait_host_idle();
+    end
+    stream_on = 0;
+    wait_link_drained();
+    context_setup(0, 4096, 8000, 0, 1);
     check_counters("at the end");
     check_contexts("at the end");
   endtask
@@ -2015,6 +2138,33 @@ module isb_tb;
       buffer_check(14000 + 300 * e, 1, $sformatf("descriptor at the new base of ring %0d", e));
       drain(e);
     end
+
+    // A CTX_BASE write while a second grant of the context waits behind the
+    // first burst. Both bursts must still come from the old ring, because
+    // the new base applies only once RELEASED is 0.
+    for (int e = 0; e < NUM_EP; e++) begin
+      context_setup(e, 300 * e, 300, 0, 2);
+      for (int f = 0; f < 4; f++) begin
+        void'(link_frame_next(e, 512));
+      end
+      wait_link_drained();
+      wait_ready(e, 4);
+      granted_before = responses_granted;
+      request(e);
+      request(e);
+      wait_burst_start(e);
+      reg_write(REG_CTX_BASE + 7'(4 * e), {2'd0, 14'd300, 2'd0, 14'(2000 + 300 * e)});
+      reg_read(REG_CTX_BUSY, value);
+      if (!value[e]) begin
+        fail($sformatf("CTX_BUSY bit %0d is clear while two bursts of context %0d are on their way", e, e));
+      end
+      wait_host_idle();
+      wait_context_applied(e);
+      if (responses_granted != granted_before + 2) begin
+        fail($sformatf("context %0d moved with two grants on their way: %0d bursts sent, expected 2", e, responses_granted - granted_before));
+      end
+      reg_check(REG_CTX_STATUS + 7'(4 * e), $sformatf("CTX_STATUS(%0d) after a move behind two grants", e));
+    end
     check_counters("at the end");
     check_contexts("at the end");
   endtask
@@ -2128,6 +2278,21 @@ module isb_tb;
     reg_check(REG_CONTROL, "CONTROL after incomplete commands");
     buffer_check(14'h0100, 1, "buffer word after an incomplete write");
 
+    // Clocks beyond bit 48 shift out 0 and start nothing. From clock 65 on,
+    // MOSI carries a read command of BUF_DATA_HI, which a bit counter that
+    // wrapped would take as a second command and increment BUF_ADDR.
+    reg_write(REG_BUF_ADDR, 14'h0100);
+    spi_transfer(1, REG_BUF_DATA_LO, 0, read_data, expected, mask, 80, 0, {1'b1, REG_BUF_DATA_HI, 24'hFF_FFFF});
+    if (((read_data ^ expected) & mask) != 0) begin
+      fail($sformatf("BUF_DATA_LO read with 80 clocks gives %08h, expected %08h", read_data, expected));
+    end
+    spi_transfer(1, REG_BUF_DATA_HI, 0, read_data, expected, mask, 96, 0, {1'b1, REG_BUF_DATA_HI, 24'h00_0000});
+    if (((read_data ^ expected) & mask) != 0) begin
+      fail($sformatf("BUF_DATA_HI read with 96 clocks gives %08h, expected %08h", read_data, expected));
+    end
+    spi_transfer(0, REG_JITTER_FLAGS, 0, read_data, expected, mask, 90, 0, {1'b1, REG_BUF_DATA_HI, 24'h55_5555});
+    reg_check(REG_BUF_ADDR, "BUF_ADDR after transfers of 80 to 96 clocks");
+
     // clearing counters
     link_push(CODE_PAYLOAD, CODE_PAYLOAD, random32(), -1, -1, 0);
     link_idle(2);
@@ -2150,13 +2315,13 @@ module isb_tb;
     stream_on = 1;
     host_stream_eps = '{0};
     host_stream_on = 1;
-    for (int i = 0; i < 4; i++) begin
-      reg_write(REG_BUF_ADDR, 14'h3000 + 4 * i);
+    for (int i = 0; i < 10; i++) begin
+      reg_write(REG_BUF_ADDR, 14'h3000 + 8 * i);
       for (int w = 0; w < 3; w++) begin
         reg_write(REG_BUF_DATA_LO, random32());
         reg_write(REG_BUF_DATA_HI, random32());
       end
-      buffer_check(14'h3000 + 4 * i, 3, "SPI buffer word under traffic");
+      buffer_check(14'h3000 + 8 * i, 3, "SPI buffer word under traffic");
       if (model.ctx[0].frames.size() > 0) begin
         buffer_check(model.ctx[0].frames[model.ctx[0].frames.size() - 1].position, 2, "ring word under traffic");
       end
@@ -2392,8 +2557,11 @@ module isb_tb;
   endtask
 
   // A count correction of +1 taken about 4 cycles into a natural word gives
-  // a second word while the natural one is still on bc_data.
-  task automatic queued_pair(int natural_count);
+  // a second word while the natural one is still on bc_data. Taken about 0.5
+  // cycles into the word, its boundary also comes while the jitter checks of
+  // the natural one still run. earliest and latest bound the take, in cycles
+  // after the natural word.
+  task automatic queued_pair(int natural_count, real lead = 3.75, real earliest = 1.5, real latest = 6.0);
     int seen;
     realtime t_natural;
     realtime t_sample;
@@ -2417,7 +2585,7 @@ module isb_tb;
       end
     end
     t_natural = bc_last_time + 10937.0 * core_period;
-    t_sample = t_natural + (3.75 - ITP_LATENCY) * core_period;
+    t_sample = t_natural + (lead - ITP_LATENCY) * core_period;
     itp_event(natural_count + 1, t_sample - ITP_LEAD, t_sample - HOST_PERIOD / 2.0);
     seen = bc_words;
     while (bc_words < seen + 2) begin
@@ -2435,7 +2603,7 @@ module isb_tb;
       fail($sformatf("back-channel words %04h, %04h, expected %04h, %04h", bc_previous_value, bc_last_value,
                      natural_count & 16'hFFFF, (natural_count + 1) & 16'hFFFF));
     end
-    if (t_take < bc_previous_time + 1.5 * core_period || t_take > bc_previous_time + 6.0 * core_period) begin
+    if (t_take < bc_previous_time + earliest * core_period || t_take > bc_previous_time + latest * core_period) begin
       fail("bench: the count correction missed the natural word");
     end
   endtask
@@ -2490,6 +2658,129 @@ module isb_tb;
     queued_pair(16'h7FFE);
     queued_pair(16'h03FF);
     reg_check(REG_JITTER_FLAGS, "JITTER_FLAGS after the queued words");
+
+    // the second boundary while the first one's checks run, due at n = 2 and 3
+    reg_write(REG_JITTER_FLAGS, 32'hFFFF_FFFF);
+    queued_pair(16'h0803, 0.5, -2.5, 3.8);
+    check_flags("JITTER_FLAGS after a boundary queued in the checks of 0803h");
+    queued_pair(16'h0C07, 0.5, -2.5, 3.8);
+    check_flags("JITTER_FLAGS after a boundary queued in the checks of 0C07h");
+    check_counters("at the end");
+  endtask
+
+  // An ITP sampled 124.95 us into its interval (delta 7497) converts to a
+  // phase of 10945 cycles, beyond the interval, and belongs to the next one.
+  // The locked timer must keep its boundaries and send no extra word, and a
+  // forward correction must send exactly one word.
+  localparam real LATE_OFFSET = 124950.0;
+
+  // Fails when a natural word after a late ITP lies more than 3.5 cycles
+  // outside the phases seen before it: the ITP latency varies by up to about
+  // 2 cycles (the specification's ITP section), the conversion's floor loses
+  // up to 1 cycle, and the interval lengths of 10,937 and 10,938 cycles stand
+  // half a cycle either side of the host's 125 us.
+  task automatic check_late_phase(real low, real high, string what);
+    foreach (phase_offsets[i]) begin
+      if (phase_offsets[i] < low - 3.5 || phase_offsets[i] > high + 3.5) begin
+        fail($sformatf("%s: a boundary %0.1f core cycles after the host's, %0.1f to %0.1f before the late ITP", what, phase_offsets[i], low, high));
+        break;
+      end
+    end
+  endtask
+
+  // An ITP of count W at the end of interval W, taken LATE_TAKE cycles after
+  // the first nibble of word W + 1, so about 6 cycles after the local
+  // boundary. The delta is exact, because the sample edge is known. A phase
+  // at or beyond the length of interval W (10,937 cycles when W is even,
+  // 10,938 when odd) belongs to W + 1 and sends no word. A shorter one takes
+  // the count back to W, and the next boundary repeats W + 1 at once.
+  localparam real LATE_TAKE = 4.0;
+
+  task automatic late_edge(int parity, int delta);
+    int seen;
+    int words;
+    int value;
+    int phase;
+    bit late;
+    realtime t_start;
+    realtime t_natural;
+    realtime t_sample;
+    t_start = $realtime;
+    do begin
+      seen = bc_words;
+      while (bc_words == seen) begin
+        #1000;
+        if ($realtime - t_start > 3.0 * HOST_INTERVAL_NS) begin
+          fail("bench: no back-channel word before an ITP at the interval's end");
+          return;
+        end
+      end
+    end while ((bc_last_value & 1) != parity);
+    value = bc_last_value;
+    phase = (delta * 35) / 24 + ITP_LATENCY;
+    late = phase >= (parity ? 10938 : 10937);
+
+    t_natural = bc_last_time + (parity ? 10938.0 : 10937.0) * core_period;
+    t_sample = edge_after(t_natural + (LATE_TAKE - ITP_LATENCY) * core_period, 7.93, HOST_PERIOD);
+    itp_event(value, t_sample - (delta + 0.5) * DELTA_UNIT, t_sample - HOST_PERIOD / 2.0);
+    seen = bc_words;
+    wait_until(t_natural + 20000.0);
+    words = bc_words - seen;
+    $display("ITP of count %04h with phase %0d: %0d back-channel words at the boundary, the last %04h",
+             value & 16'h3FFF, phase, words, bc_last_value);
+    if (words != (late ? 1 : 2) || bc_last_value != ((value + 1) & 16'hFFFF)) begin
+      fail($sformatf("ITP of count %04h with phase %0d: %0d words at the boundary, the last %04h, expected %0d, the last %04h",
+                     value & 16'h3FFF, phase, words, bc_last_value, late ? 1 : 2, (value + 1) & 16'hFFFF));
+    end
+  endtask
+
+  task automatic test_late_itp();
+    real low;
+    real high;
+    start_grid();
+    host_count_base = (model.count + 16'h0345) & 16'h3FFF;
+    for (int k = 0; k < 4; k++) begin
+      send_itp(k, 1000.0 * random_range(3, 100));
+      if (k == 0) begin
+        phase_check_on = 1;
+        phase_offsets.delete();
+      end
+    end
+    wait_until(grid_boundary(4) + 20000.0);
+    low = 1.0e9;
+    high = -1.0e9;
+    foreach (phase_offsets[i]) begin
+      low = (phase_offsets[i] < low) ? phase_offsets[i] : low;
+      high = (phase_offsets[i] > high) ? phase_offsets[i] : high;
+    end
+    check_phase("before the late ITP");
+    reg_check(REG_STATUS, "STATUS before the late ITP");
+
+    // locked, count right
+    send_itp(4, LATE_OFFSET);
+    wait_until(grid_boundary(8) + 20000.0);
+    check_late_phase(low, high, "after a late ITP");
+    check_phase("after a late ITP");
+    reg_check(REG_STATUS, "STATUS after the late ITP");
+
+    // count 2 ahead, after two ITPs that restore the phase
+    send_itp(8, 1000.0 * random_range(3, 100));
+    send_itp(9, 1000.0 * random_range(3, 100));
+    wait_until(grid_boundary(10) + 20000.0);
+    phase_offsets.delete();
+    host_count_base += 2;
+    send_itp(10, LATE_OFFSET);
+    wait_until(grid_boundary(14) + 20000.0);
+    check_late_phase(low, high, "after a late ITP with a count correction");
+    check_phase("after a late ITP with a count correction");
+
+    // phases of 10,936 to 10,939 against both interval lengths
+    phase_check_on = 0;
+    late_edge(0, 7492);
+    late_edge(0, 7491);
+    late_edge(1, 7493);
+    late_edge(1, 7492);
+    reg_check(REG_STATUS, "STATUS after ITPs at the interval's end");
     check_counters("at the end");
   endtask
 
@@ -2758,6 +3049,9 @@ module isb_tb;
       "itp": watchdog_limit = 3.5e6;
       "itp_intervals": watchdog_limit = 3.0e6;
       "host_cases": watchdog_limit = 2.0e6;
+      "late_itp": watchdog_limit = 3.5e6;
+      "reconfig": watchdog_limit = 1.5e6;
+      "spi": watchdog_limit = 2.0e6;
       default: watchdog_limit = 1.0e6;
     endcase
     #0.5;
@@ -2887,6 +3181,15 @@ module isb_tb;
     if (test_name == "host_cases") begin
       test_known = 1;
       test_host_cases();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "late_itp") begin
+      test_known = 1;
+      test_late_itp();
       ->test_end;
     end
   end

@@ -4,7 +4,8 @@
 # choose the build folder and the build threads.
 
 build=${BUILD:-build/tb}
-tests="workload resets host_resets link_errors rings short_bursts reconfig spi itp itp_intervals ring_cases host_cases"
+tests="workload resets host_resets link_errors rings short_bursts reconfig spi itp itp_intervals ring_cases host_cases late_itp"
+
 mkdir -p $build
 
 # The kit's pad models drive an inout pad pin from an input port, so ASSIGNIN is waived.
