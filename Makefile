@@ -8,13 +8,15 @@ export FLOW_HOME PDK_ROOT
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: test unit-buffer unit-link unit-ring unit-hostio bench-core bench-chip
+.PHONY: test unit-buffer unit-link unit-ring unit-hostio bench-core bench-chip cov-core cov-chip
+.PHONY: scan-sim-place scan-sim-bad
 .PHONY: core-checks model clean fourstate fourstate-bad
 
 # the test command of the README, run by CI
 test:
 	scripts/run_checks.sh unit-buffer unit-link unit-ring unit-hostio \
-	  fourstate fourstate-bad bench-core bench-chip isb_core-place core-checks early-core early-chip
+	  fourstate fourstate-bad bench-core bench-chip cov-core cov-chip \
+	  isb_core-place core-checks scan-sim-place scan-sim-bad early-core early-chip
 
 # unit testbenches
 unit-buffer:
@@ -34,7 +36,21 @@ bench-core:
 	signoff run signoff/isb_core.toml --only lock,design,bench,mutants --out build/signoff/bench-core
 
 bench-chip:
-	signoff run signoff/isb_chip.toml --only lock,design,bench --out build/signoff/bench-chip
+	signoff run signoff/isb_chip.toml --only lock,design,bench,mutants --out build/signoff/bench-chip
+
+# line and branch coverage of all runs, at both levels
+cov-core:
+	signoff run signoff/isb_core.toml --only lock,design,bench,coverage --out build/signoff/cov-core
+
+cov-chip:
+	signoff run signoff/isb_chip.toml --only lock,design,bench,coverage --out build/signoff/cov-chip
+
+# scan shift through the four chains of the placed isb_core, and broken copies that must fail
+scan-sim-place: isb_core-place
+	tests/scan/run.sh $(CORE_RESULTS)/3_place.odb build/scan/place
+
+scan-sim-bad: scan-sim-place
+	tests/cases/scan/run_bad.sh build/scan/place/isb_core.v build/scan/bad
 
 # placed design against the floorplan and scan targets, and the check seen to fail on a bad input
 core-checks: isb_core-place
@@ -67,7 +83,7 @@ signoff-chip: isb_chip-gds
 	signoff run signoff/isb_chip.toml --out build/signoff/isb_chip
 
 scan-sim: isb_core-final
-	tests/scan/run.sh $(CORE_RESULTS)/6_final.v build/scan-final
+	tests/scan/run.sh $(CORE_RESULTS)/6_final.odb build/scan/final
 
 signoff:
 	scripts/run_checks.sh isb_core-views signoff-core isb_chip-gds signoff-chip \

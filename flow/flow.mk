@@ -75,9 +75,10 @@ check-floorplan-bad: isb_core-place
 early-core: isb_core-place
 	signoff run signoff/isb_core.toml --early $(CORE_RESULTS)/3_place.odb --out build/signoff-early-core
 
-# Yosys alone: the netlist needs no view of isb_core, which stays a black box.
+# Yosys alone: the netlist needs no view of isb_core, which stays a black box. Its
+# timing views are kept out, since the front end would take their cell for the RTL's.
 isb_chip-synth:
-	$(CHIP_ORFS) $(CHIP_RESULTS)/1_2_yosys.v
+	$(CHIP_ORFS) CORE_VIEWS=$(CHIP_WORK)/no_views $(CHIP_RESULTS)/1_2_yosys.v
 
 early-chip: isb_chip-synth
 	signoff run signoff/isb_chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v --out build/signoff-early-chip

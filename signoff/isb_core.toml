@@ -43,6 +43,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the flow puts between scan chain segments on different clock trees or edges, which hold each bit for half a cycle"
+
 [power]
 workload = "test=workload"
 

@@ -11,8 +11,9 @@ create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 create_generated_clock -name bc_clk -source [get_ports core_clk] -divide_by 2 [get_ports bc_clk]
 
 # htx_clk is forwarded from hclk through the same DDR output cell and pad as its data,
-# and the data is timed from this port.
-create_generated_clock -name htx_clk -source [get_ports hclk] -divide_by 1 [get_ports htx_clk]
+# and the data is timed from this port. Its rising edge comes from hclk's rising edge
+# and its falling edge from the falling one (-edges), as in isb_core's constraints.
+create_generated_clock -name htx_clk -source [get_ports hclk] -edges {1 2 3} [get_ports htx_clk]
 
 set_clock_uncertainty -setup 0.35 [get_clocks {core_clk lrx_clk hclk spi_sclk bc_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk lrx_clk hclk spi_sclk bc_clk}]

@@ -12,8 +12,11 @@ create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 create_generated_clock -name bc_clk -source [get_ports core_clk] -divide_by 2 [get_ports bc_clk]
 
 # htx_clk is forwarded from hclk through the same DDR output cell as its data, and the
-# data is timed from this port.
-create_generated_clock -name htx_clk -source [get_ports hclk] -divide_by 1 [get_ports htx_clk]
+# data is timed from this port. Its rising edge comes from hclk's rising edge and its
+# falling edge from the falling one, through the XOR that both DDR registers drive.
+# With -divide_by 1 the timer takes either hclk edge for either htx_clk edge, which
+# put the fall half 0.35 to 0.6 ns off at the slow corner; -edges names them.
+create_generated_clock -name htx_clk -source [get_ports hclk] -edges {1 2 3} [get_ports htx_clk]
 
 set_clock_uncertainty -setup 0.35 [get_clocks {core_clk lrx_clk hclk spi_sclk bc_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk lrx_clk hclk spi_sclk bc_clk}]

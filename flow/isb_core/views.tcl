@@ -24,7 +24,13 @@ close $file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
-read_spef $::env(CORE_SPEF)
+# Parasitics from extraction; a development view before routing estimates them.
+if {$::env(CORE_SPEF) ne ""} {
+    read_spef $::env(CORE_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name isb_core_$corner $::env(VIEW_DIR)/isb_core_$corner.lib

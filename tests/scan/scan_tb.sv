@@ -1,16 +1,20 @@
-// Scan shift check on the stitched isb_core netlist
+// Scan shift test of the stitched isb_core netlist
 `timescale 1ns/1ps
 
-module scan_tb #(
-    parameter integer LENGTH0 = 1688,
-    parameter integer LENGTH1 = 1688,
-    parameter integer LENGTH2 = 1688,
-    parameter integer LENGTH3 = 1688,
-    parameter integer CYCLES = 2000
-);
+module scan_tb;
 
-    localparam real HALF_PERIOD = 5.714;
-    localparam real QUARTER_PERIOD = 2.857;
+    // sizes of the netlist under test, written by chain_lengths.py
+    `include "scan_sizes.svh"
+
+    localparam integer CHECKED_BITS = 320;
+    localparam integer SNAPSHOTS = 16;
+    localparam integer CYCLES = MAX_LAG + CHECKED_BITS;
+    localparam real PERIOD = 40.0;
+
+    integer chain_length [0:3];
+    integer chain_lag [0:3];
+    integer register_lag [0:3][0:LONGEST-1];
+    reg snapshot [0:3][0:LONGEST-1];
 
     reg        core_clk = 1'b0;
     reg        rst_n = 1'b1;
@@ -27,7 +31,8 @@ module scan_tb #(
     wire       spi_miso;
     wire [3:0] scan_out;
 
-    // functional clocks stay low, the test muxes select core_clk
+    // spi_cs_n high clears the SPI transfer registers even in test mode, so it is
+    // held low while the chains shift
     isb_core dut (
         .core_clk  (core_clk),
         .rst_n     (rst_n),
@@ -43,7 +48,7 @@ module scan_tb #(
         .bc_data   (bc_data),
         .bc_ctl    (bc_ctl),
         .spi_sclk  (1'b0),
-        .spi_cs_n  (1'b1),
+        .spi_cs_n  (1'b0),
         .spi_mosi  (1'b0),
         .spi_miso  (spi_miso),
         .test_mode (test_mode),
@@ -52,10 +57,11 @@ module scan_tb #(
         .scan_out  (scan_out)
     );
 
-    always #(HALF_PERIOD) core_clk = ~core_clk;
+    always #(PERIOD / 2.0) core_clk = ~core_clk;
 
-    // pattern and record
-    integer expected [0:3];
+    // chain table and register snapshot
+    `include "scan_chains.svh"
+
     reg [CYCLES-1:0] sent [0:3];
     reg [CYCLES-1:0] received [0:3];
     reg [CYCLES-1:0] unknown [0:3];
@@ -64,85 +70,107 @@ module scan_tb #(
     integer chain;
     integer lag;
     integer bit_index;
+    integer position;
     integer errors;
     integer measured;
+    integer first_wrong [0:3];
     integer failures;
     reg matched;
 
     initial begin
-        expected[0] = LENGTH0;
-        expected[1] = LENGTH1;
-        expected[2] = LENGTH2;
-        expected[3] = LENGTH3;
+        load_chain_table;
+        for (chain = 0; chain < 4; chain = chain + 1) begin
+            first_wrong[chain] = -1;
+        end
         lfsr[0] = 32'h1d87_2b41;
         lfsr[1] = 32'h6e0c_93a5;
         lfsr[2] = 32'h52f1_0c7e;
         lfsr[3] = 32'h0b3a_d6e9;
 
-        // The reset pulse starts high and falls, because the models apply an
-        // asynchronous reset only on its edge.
-        #(3.0 * HALF_PERIOD);
+        // reset pulse
+        #(0.75 * PERIOD);
         rst_n = 1'b0;
-        #(4.0 * HALF_PERIOD);
+        #(2.0 * PERIOD);
         rst_n = 1'b1;
         @(posedge core_clk);
 
-        // shift, new bit after each rising edge, sample after each falling edge
+        // shift, new bit a quarter period after each rising edge, sample a quarter
+        // period after each falling edge
         for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
-            #(QUARTER_PERIOD);
+            #(PERIOD / 4.0);
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
                 scan_in[chain] = lfsr[chain][0];
                 sent[chain][cycle] = lfsr[chain][0];
             end
             @(negedge core_clk);
-            #(QUARTER_PERIOD);
+            #(PERIOD / 4.0);
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 received[chain][cycle] = scan_out[chain] === 1'b1;
                 unknown[chain][cycle] = scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1;
             end
+
+            // the register nearest scan_in that does not hold its bit, over the last cycles
+            if (cycle >= CYCLES - SNAPSHOTS) begin
+                take_snapshot;
+                for (chain = 0; chain < 4; chain = chain + 1) begin
+                    for (position = 0; position < chain_length[chain]; position = position + 1) begin
+                        if (snapshot[chain][position] !== sent[chain][cycle - register_lag[chain][position]]
+                                && (first_wrong[chain] < 0 || position < first_wrong[chain])) begin
+                            first_wrong[chain] = position;
+                        end
+                    end
+                end
+            end
             @(posedge core_clk);
         end
 
-        // compare, and on a mismatch look for the delay the chain really has
+        // compare scan_out at the chain's own lag
         failures = 0;
         for (chain = 0; chain < 4; chain = chain + 1) begin
             errors = 0;
-            for (bit_index = expected[chain]; bit_index < CYCLES; bit_index = bit_index + 1) begin
-                if (unknown[chain][bit_index] || received[chain][bit_index] != sent[chain][bit_index - expected[chain]]) begin
+            for (bit_index = chain_lag[chain]; bit_index < CYCLES; bit_index = bit_index + 1) begin
+                if (unknown[chain][bit_index] || received[chain][bit_index] != sent[chain][bit_index - chain_lag[chain]]) begin
                     errors = errors + 1;
                 end
             end
-            measured = -1;
-            for (lag = 0; lag < CYCLES - 64 && measured < 0; lag = lag + 1) begin
-                matched = 1'b1;
-                for (bit_index = lag; bit_index < CYCLES; bit_index = bit_index + 1) begin
-                    if (unknown[chain][bit_index] || received[chain][bit_index] != sent[chain][bit_index - lag]) begin
-                        matched = 1'b0;
-                    end
-                end
-                if (matched) begin
-                    measured = lag;
-                end
-            end
-            if (errors == 0 && expected[chain] < CYCLES - 64) begin
+            if (errors == 0 && first_wrong[chain] < 0) begin
                 $display("SCAN PASS chain %0d: %0d registers, scan_out follows scan_in by %0d cycles over %0d bits",
-                    chain, expected[chain], measured, CYCLES - expected[chain]);
+                    chain, chain_length[chain], chain_lag[chain], CYCLES - chain_lag[chain]);
             end else begin
                 failures = failures + 1;
+
+                // the lag that scan_out really shows, if any
+                measured = -1;
+                for (lag = 0; lag < CYCLES - 64 && measured < 0; lag = lag + 1) begin
+                    matched = 1'b1;
+                    for (bit_index = lag; bit_index < CYCLES && matched; bit_index = bit_index + 1) begin
+                        if (unknown[chain][bit_index] || received[chain][bit_index] != sent[chain][bit_index - lag]) begin
+                            matched = 1'b0;
+                        end
+                    end
+                    if (matched) begin
+                        measured = lag;
+                    end
+                end
+
                 if (measured < 0) begin
-                    $display("SCAN FAIL chain %0d: %0d registers, %0d of %0d bits wrong, no delay below %0d cycles matches",
-                        chain, expected[chain], errors, CYCLES - expected[chain], CYCLES - 64);
+                    $display("SCAN FAIL chain %0d: %0d registers, %0d of %0d bits wrong at lag %0d, no lag below %0d matches",
+                        chain, chain_length[chain], errors, CYCLES - chain_lag[chain], chain_lag[chain], CYCLES - 64);
                 end else begin
-                    $display("SCAN FAIL chain %0d: %0d registers, %0d of %0d bits wrong, scan_out follows scan_in by %0d cycles",
-                        chain, expected[chain], errors, CYCLES - expected[chain], measured);
+                    $display("SCAN FAIL chain %0d: %0d registers, %0d of %0d bits wrong at lag %0d, scan_out follows scan_in by %0d cycles",
+                        chain, chain_length[chain], errors, CYCLES - chain_lag[chain], chain_lag[chain], measured);
+                end
+                if (first_wrong[chain] >= 0) begin
+                    $display("SCAN FAIL chain %0d: first wrong register is number %0d from scan_in",
+                        chain, first_wrong[chain] + 1);
                 end
             end
         end
         if (failures == 0) begin
             $display("SCAN PASS");
         end else begin
-            $display("SCAN FAIL: %0d chains", failures);
+            $display("SCAN FAIL: %0d of 4 chains", failures);
         end
         $finish;
     end
