@@ -31,7 +31,7 @@ CORE_FLOORPLAN_INPUTS = $(addprefix flow/isb_core/,outline.tcl floorplan.tcl mac
 CORE_PLACE_INPUTS = $(addprefix flow/isb_core/,scan_chains.tcl place_checks.tcl io_cells.tcl legal_checks.tcl)
 CORE_CTS_INPUTS = flow/isb_core/cts.tcl
 CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl
-CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl
+CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl flow/isb_core/drt_antennas.tcl
 
 isb_core-synth: $(SRAM_LIBS)
 	scripts/stage.sh isb_core-synth "$(CORE_SYNTH_INPUTS)" \
@@ -57,8 +57,8 @@ check-floorplan: isb_core-place
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  $(CORE_RESULTS)/3_place.odb flow/isb_core/config.mk
 
-# The check must fail on a bank turned R90, on signals allowed up to TopMetal1 and on a
-# cut scan chain.
+# The check must fail on a bank turned R90, on signals allowed up to TopMetal1, on a
+# cut scan chain and on a scan_out taken past its gate.
 check-floorplan-bad: isb_core-place
 	mkdir -p build/flow
 	PLACED_ODB=$(CORE_RESULTS)/3_place.odb TURNED_ODB=build/flow/3_place_turned.odb \
@@ -71,6 +71,10 @@ check-floorplan-bad: isb_core-place
 	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/cut_chain.tcl
 	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  build/flow/3_place_cut.odb flow/isb_core/config.mk $(CORE_RESULTS)/1_synth.odb
+	PLACED_ODB=$(CORE_RESULTS)/3_place.odb UNGATED_ODB=build/flow/3_place_ungated.odb \
+	  openroad -no_init -no_splash -exit tests/cases/check_floorplan/ungate_scan_out.tcl
+	! openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  build/flow/3_place_ungated.odb flow/isb_core/config.mk $(CORE_RESULTS)/1_synth.odb
 
 early-core: isb_core-place
 	signoff run signoff/isb_core.toml --early $(CORE_RESULTS)/3_place.odb --out build/signoff-early-core
@@ -96,6 +100,12 @@ isb_core-place-picture: isb_core-place
 	  LEFS="$(PLATFORM_LEFS)/sg13g2_tech.lef $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(SRAM_VIEW).lef" \
 	  $${PYTHON_EXE:-python3} flow/picture.py
 
+# layout picture of the routed partition
+isb_core-final-picture:
+	DEF=$(CORE_RESULTS)/6_final.def PNG=$(CORE_WORK)/final.png SIZE=1200 \
+	  LEFS="$(PLATFORM_LEFS)/sg13g2_tech.lef $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/$(SRAM_VIEW).lef" \
+	  $${PYTHON_EXE:-python3} flow/picture.py
+
 # Clock tree and global route of isb_core. The global route stops short of detailed
 # routing, so that its overflow and timing can be judged first.
 .PHONY: isb_core-cts isb_core-grt
@@ -110,14 +120,21 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
 	  bash -c "$(CORE_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-isb_core-final: isb_core-route
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-route" \
+# Timing ECO on the routed database (eco.tcl): its result becomes 5_route.odb, which the
+# final stages read.
+isb_core-eco: isb_core-route
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl" \
+	  bash -c "$(CORE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
+
+isb_core-final: isb_core-eco
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco" \
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and

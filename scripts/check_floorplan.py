@@ -205,6 +205,16 @@ def driver_of(net):
     return None
 
 
+# ports behind a net, through input buffers
+def net_of_test(iterm):
+    net = iterm.getNet()
+    source = driver_of(net) if net else None
+    while source is not None and source.getMaster().getName().startswith("sg13g2_buf"):
+        net = source.findITerm("A").getNet()
+        source = driver_of(net)
+    return list(net.getBTerms()) if net else []
+
+
 problems = []
 lengths = []
 chained = 0
@@ -213,8 +223,13 @@ for chain in range(CHAINS):
     net = port.getNet() if port else None
     length = 0
     last = driver_of(net) if net else None
-    while last is not None and re.match(r"sg13g2_(buf|dlygate)", last.getMaster().getName()):
+    gated = False
+    while last is not None and re.match(r"sg13g2_(buf|dlygate|and2)", last.getMaster().getName()):
+        if last.getMaster().getName().startswith("sg13g2_and2"):
+            gated = any(bterm.getName() == "test_mode" for bterm in net_of_test(last.findITerm("B")))
         last = driver_of(last.findITerm("A").getNet())
+    if not gated:
+        problems.append(f"scan_out[{chain}] is not gated by test_mode")
     if last is None or not last.getMaster().getName().startswith("sg13g2_sdf"):
         problems.append(f"scan_out[{chain}] is not driven by a scan flop")
         lengths.append(0)

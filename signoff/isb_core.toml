@@ -48,6 +48,42 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the flow puts between scan chain segments on different clock trees or edges, which hold each bit for half a cycle"
 
+# clock-domain crossings (the specification's Clocks and resets section)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hevt_rx.u_fifo.rd_gray", "u_hevt_rx.u_fifo.wr_gray", "u_htx_fifo.u_fifo.rd_gray", "u_htx_fifo.u_fifo.wr_gray",
+        "u_lrx_fifo.u_fifo.rd_gray", "u_lrx_fifo.u_fifo.wr_gray", "u_hevt_rx.u_fifo.rd_bin[3]", "u_hevt_rx.u_fifo.wr_bin[3]",
+        "u_htx_fifo.u_fifo.rd_bin[4]", "u_htx_fifo.u_fifo.wr_bin[4]", "u_lrx_fifo.u_fifo.rd_bin[3]", "u_lrx_fifo.u_fifo.wr_bin[3]",
+        "u_spi_slave.hold_toggle"]
+reason = "Gray-coded pointers of the three clock-domain FIFOs and the SPI request toggle, each into a two-flop synchronizer. Synthesis merges a pointer's top Gray bit with the binary count's top bit, which holds the same value."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_clk_rst.u_host_core_rst.rst_stage2", "u_clk_rst.u_link_core_rst.rst_stage2", "u_regs.control"]
+reason = "the chip reset, the core-side domain resets and the soft reset bits of CONTROL clear each domain's reset synchronizer, which releases its domain two clocks later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_htx_fifo.u_fifo.entry", "u_lrx_fifo.u_fifo.entry", "u_hevt_rx.u_fifo.entry"]
+reason = "FIFO words, read only below a write pointer that has passed the read side's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.req_addr", "u_spi_slave.req_wdata", "u_spi_slave.req_write"]
+reason = "the SPI request, held in the spi_sclk domain from before its toggle until the next transfer; core_clk takes it only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_spi_slave.read_word"]
+to = ["u_spi_slave.shift_out"]
+reason = "read data, written by core_clk within a few cycles of the request and loaded into the shift register at the start of the data phase, one dummy byte (400 ns) after the request"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+to = ["u_spi_slave.bit_count", "u_spi_slave.shift_out"]
+reason = "spi_cs_n high clears the SPI bit counter and shift register between transfers, while sclk is idle low (SPI mode 0)"
+
 [power]
 workload = "test=workload"
 

@@ -1,5 +1,6 @@
-# Fill cells without decap go in before detailed routing (drt.tcl). Each round of
-# antenna repair reruns the router's first passes, so two rounds at most.
+# Fill cells without decap go in before detailed routing (drt.tcl). They leave no room
+# for diodes, so antenna repair after routing is our own (drt_antennas.tcl).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DETAIL_ROUTE_TCL = $(CORE_FLOW_DIR)/drt.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(CORE_FLOW_DIR)/drt_antennas.tcl

@@ -139,6 +139,9 @@ set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
 set tie_net [odb::dbNet_create $block scan_lockup_reset_n]
 [$tie findITerm L_HI] connect $tie_net
 
+set and_master [$db findMaster sg13g2_and2_1]
+set test_net [[$block findBTerm test_mode] getNet]
+
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
@@ -187,7 +190,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$tied_net ne "NULL" && [llength [$tied_net getITerms]] == 0 && [llength [$tied_net getBTerms]] == 0} {
         odb::dbNet_destroy $tied_net
     }
-    $output_port connect $previous_net
+
+    # scan_out stays low in functional mode, as the interface promises
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gate_${chain}_net]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_net
+    [$gate findITerm X] connect $gated
+    $output_port connect $gated
+    lassign [[lindex $members end 0] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     puts [format "scan: chain %d, %d registers, from %s to %s" $chain [llength $members] \
         [[lindex $members 0 0] getName] [[lindex $members end 0] getName]]
 }

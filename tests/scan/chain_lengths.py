@@ -16,6 +16,7 @@ input_pattern = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
+AND_GATE = re.compile(r"sg13g2_and2_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 CLOCK_MUX = re.compile(r"sg13g2_mux2_\d+$")
@@ -52,6 +53,20 @@ def clock_group(net, drivers, aliases, inputs):
         else:
             raise ValueError(f"clock net {net} is driven by {cell} {plain(name)}")
     return net, edge
+
+
+def source_port(net, drivers, aliases, inputs):
+    """Input port behind a net, through buffers"""
+    seen = set()
+    while net is not None and net not in inputs and net not in seen:
+        seen.add(net)
+        if net in aliases:
+            net = aliases[net]
+        elif net in drivers and BUFFER.match(drivers[net][0]):
+            net = drivers[net][2].get("A")
+        else:
+            return None
+    return plain(net) if net is not None else None
 
 
 def edge_phase(edge):
@@ -139,6 +154,9 @@ def main():
                 members.append(("lockup", name, pins))
                 net = pins.get("D")
             elif BUFFER.match(cell):
+                net = pins.get("A")
+            elif AND_GATE.match(cell) and not members and source_port(pins.get("B"), drivers, aliases, inputs) == "test_mode":
+                # scan_out's gate, which holds it low in functional mode
                 net = pins.get("A")
             elif INVERTER.match(cell):
                 inversions += 1
