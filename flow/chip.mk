@@ -38,6 +38,9 @@ isb_chip-route: isb_chip-place
 # The kit's sealring.py lays its width parameter along y, so it gets the die's height
 # as width. Without isb_core's GDS the chip is written with isb_core left empty, for
 # development only.
+# The SRAM's layout names bit-cell kit cells that it draws no shapes for (the platform's
+# GDS_ALLOW_EMPTY).
+SRAM_EMPTY_CELLS = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 SEALRING = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
 CHIP_GDS_FILES = $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds)
 
@@ -49,10 +52,17 @@ isb_chip-gds: isb_chip-route
 	    read -r die_width die_height < <(awk '/DIE_AREA/ { print \$$6, \$$7 }' $(CHIP_WORK)/outline.mk); \
 	    PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r $(SEALRING) \
 	      -rd width=\$$die_height -rd height=\$$die_width -rd output=$(CHIP_OBJECTS)/sealring.gds; \
-	    if [ -f $(CORE_GDS) ]; then core_gds=$(CORE_GDS); allow_empty=; \
+	    if [ -f $(CORE_GDS) ]; then core_gds=$(CORE_GDS); allow_empty='$(SRAM_EMPTY_CELLS)'; \
 	    else echo 'isb_chip-gds: no isb_core GDS at $(CORE_GDS), isb_core is left empty'; core_gds=; allow_empty=isb_core; fi; \
 	    GDS_ALLOW_EMPTY=\$$allow_empty klayout -zz -r flow/isb_chip/chip_gds.py \
 	      -rd tech_file=$(CHIP_OBJECTS)/klayout.lyt -rd in_def=$(CHIP_RESULTS)/6_final.def \
 	      -rd in_files=\"$(CHIP_GDS_FILES) \$$core_gds\" -rd seal_file=$(CHIP_OBJECTS)/sealring.gds \
 	      -rd out_file=$(CHIP_RESULTS)/6_final.gds -rd design_name=isb_chip \
 	      2>&1 | tee $(CHIP_LOGS)/6_gds.log"
+
+# layout picture of the chip
+isb_chip-final-picture:
+	DEF=$(CHIP_RESULTS)/6_final.def PNG=$(CHIP_WORK)/final.png SIZE=1200 \
+	  LEFS="$(PLATFORM_LEFS)/sg13g2_tech.lef $(PLATFORM_LEFS)/sg13g2_stdcell.lef $(PLATFORM_LEFS)/sg13g2_io.lef \
+	    $(PLATFORM_LEFS)/bondpad_70x70.lef $(CORE_VIEWS)/isb_core.lef" \
+	  $${PYTHON_EXE:-python3} flow/picture.py

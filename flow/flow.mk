@@ -126,12 +126,17 @@ isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
 	  bash -c "$(CORE_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
-# Timing ECO on the routed database (eco.tcl): its result becomes 5_route.odb, which the
-# final stages read.
+# Timing ECO on the routed database (eco.tcl), with sign-off's own parasitics of the
+# routed database: the final stages run once to give sign-off a database to extract.
+# The ECO's result becomes 5_route.odb, which the final stages read again.
+ECO_PARASITICS = build/signoff/eco-parasitics
 isb_core-eco: isb_core-route
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl" \
-	  bash -c "$(CORE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl flow/isb_core/drt_antennas.tcl" \
+	  bash -c "set -e; rm -f $(CORE_RESULTS)/5_4_eco.odb; $(CORE_ORFS) do-finish; \
+	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS); \
+	    $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	    test -f $(CORE_RESULTS)/5_4_eco.odb; cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
 
 isb_core-final: isb_core-eco
 	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco" \

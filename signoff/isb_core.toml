@@ -58,6 +58,12 @@ from = ["u_hevt_rx.u_fifo.rd_gray", "u_hevt_rx.u_fifo.wr_gray", "u_htx_fifo.u_fi
 reason = "Gray-coded pointers of the three clock-domain FIFOs and the SPI request toggle, each into a two-flop synchronizer. Synthesis merges a pointer's top Gray bit with the binary count's top bit, which holds the same value."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave.*"]
+reason = "rst_n resets the spi_sclk domain directly, without a synchronizer, because sclk runs only during transfers; the master runs no sclk while rst_n is low or in the first 100 ns after it rises"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_clk_rst.u_host_core_rst.rst_stage2", "u_clk_rst.u_link_core_rst.rst_stage2", "u_regs.control"]
 reason = "the chip reset, the core-side domain resets and the soft reset bits of CONTROL clear each domain's reset synchronizer, which releases its domain two clocks later"

@@ -162,7 +162,11 @@ global_route -end_incremental
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas
+
+# Antennas in the same session: read back from the database, the router's wires at the
+# SRAM pins stop it with DRT-1010 again.
+source $::env(CORE_FLOW_DIR)/drt_antennas.tcl
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 unset_path_exceptions -to $forwarded_outputs
 extract
