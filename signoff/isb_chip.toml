@@ -49,6 +49,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow of isb_core after synthesis"
 
+# Output pads drive the board's 8 pF (the SDC's set_load). Their Liberty limits on the
+# pad pin (0.7 to 2.6 pF, 1.2 ns) lie below any board load, while their delay tables
+# reach 10 to 30 pF, so the pad pins are held to the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "output pads' outside pins carry the board load of 8 pF, beyond the Liberty's max_capacitance and max_transition but within their delay tables"
+
+# Crossings at the chip level pass through isb_core's timing model, whose pins keep their
+# functional clocks. Inside isb_core each is listed under its own crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "spi_cs_n"]
+to = ["u_core.rst_n", "u_core.spi_cs_n"]
+reason = "asynchronous inputs carried through their pads to isb_core, whose reset synchronizers and SPI transfer reset take them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.scan_out"]
+to = ["scan_out"]
+reason = "scan_out leaves isb_core through an AND with test_mode, so it is constant in functional mode and follows the chains' core_clk registers in shift"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["hevt", "lrx_data", "lrx_ctl", "spi_mosi", "u_core.htx_data", "u_core.htx_mark", "u_core.spi_miso"]
+reason = "in shift the clock muxes inside isb_core put the registers behind these pins on core_clk, which the timing model does not show; only the scan ports carry data in shift"
+
 [power]
 workload = "test=workload"
 

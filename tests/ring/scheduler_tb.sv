@@ -405,6 +405,7 @@ module scheduler_tb;
     integer itp_error;
     logic [15:0] itp_count_after;
     integer itp_boundary_pulse;
+    bit itp_late;
 
     task automatic send_itp(input bit relative, input logic [13:0] count_value, input logic [12:0] delta, input integer at_phase, input bit check_phase);
         integer expected_phase;
@@ -449,6 +450,15 @@ module scheduler_tb;
             end
             real_cycles = delta * DELTA_NS / CORE_NS;
             expected_phase = $rtoi(real_cycles + 1.0e-9) + 12;
+
+            // a late ITP belongs to the next interval: phase less the length of the
+            // interval that its count names, count one more
+            itp_late = 0;
+            if (expected_phase >= (host_count[0] ? LONG_ODD : LONG_EVEN)) begin
+                expected_phase -= host_count[0] ? LONG_ODD : LONG_EVEN;
+                host_count += 14'd1;
+                itp_late = 1;
+            end
             if (check_phase && (long_phase != expected_phase)) begin
                 fail($sformatf("delta %0d gives phase %0d, expected %0d", delta, long_phase, expected_phase));
             end
@@ -563,12 +573,10 @@ module scheduler_tb;
             fail("locked after ITPs far off phase");
         end
 
-        // beyond one interval: the boundary follows at once
+        // beyond one interval: taken into the next interval, with its boundary at once
         send_itp(1'b1, 14'd0, 13'd8191, 5000, 1'b1);
-        @(posedge clk);
-        #1;
-        if (!long_boundary) begin
-            fail("no boundary after a phase beyond the interval");
+        if (!itp_late || itp_boundary_pulse !== 1) begin
+            fail("a phase beyond the interval is not taken into the next one");
         end
         repeat (3) @(posedge clk);
 
