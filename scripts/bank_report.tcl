@@ -26,7 +26,24 @@ proc net_length {net} {
     global dbu estimated
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        return [expr {double([$wire getLength]) / $dbu}]
+        # routed length, segment by segment (the binding of dbWire getLength returns
+        # no number)
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set length 0
+        set last ""
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne ""} {
+                    incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                }
+                set last $point
+            } elseif {$opcode != $odb::dbWireDecoder_VIA && $opcode != $odb::dbWireDecoder_TECH_VIA} {
+                set last ""
+            }
+        }
+        return [expr {double($length) / $dbu}]
     }
     incr estimated
     set box [$net getTermBBox]

@@ -35,8 +35,11 @@ proc row_location {x y} {
     return $best
 }
 
+# Bus brackets in an instance name do not survive the SPEF round trip of sign-off's
+# power check, so they become underscores.
 proc add_diode {name net pin_box} {
     global block diode
+    set name [string map {"\\\[" _ "\\\]" "" "[" _ "]" ""} $name]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     lassign [row_location $x $y] row_x row_y orient
