@@ -10,18 +10,24 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core placed](runs/isb_core-place-1.png)
+![isb_core routed](runs/isb_core-route-3.png)
 
-*isb_core after detailed placement (run isb_core-place-1, commit b5d7283):
-two columns of four banks with the channels between their pin edges, logic in
-the west and east columns and the channels, the 300 x 300 um keep-out at the
-southeast corner.*
+*isb_core after detailed routing and the timing ECO (run isb_core-route-3,
+commit 8c1bb52): two columns of four banks with the channels between their
+pin edges, logic in the west and east columns, the keep-out at the southeast
+corner. The chip around it is in runs/isb_chip-route-1.png.*
 
-The design is **not signed off**. `isb_core` has been taken through scan
-stitching, a clock tree and a global route without overflow (run
-isb_core-grt-2, commit a30136f); `isb_chip` through the pad-ring floorplan.
-Hold repair, detailed routing, GDS and the full `signoff` run are the next
-work.
+The design is **not signed off**. Both levels have a routed database and a GDS,
+and each has had a complete `signoff` run (runs isb_core-signoff-1 and
+isb_chip-signoff-1, configuration at commit COMMIT_SIGNOFF). What failed stands
+in signoff/pending, a row each with its figure; runs/signoff.csv lists every
+check of both runs.
+
+**RTL freeze** is declared at commit 038c2c6 (the scheduler's late-ITP rule,
+the last RTL change). The outlines are fixed from the utilization target of
+53%: `isb_core` die 2,944.32 x 2,948.40 um (core 2,924.16 x 2,925.72 um),
+`isb_chip` die 3,674.88 x 3,681.72 um. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
@@ -29,97 +35,115 @@ work.
 |---|---|---|---|
 | link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | runs/isb_core-bench.rst (chip testbench run workload), 8a12e89 |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
-| read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 192 latency lines, 1fc7963 |
-| cells of `isb_core` | about 31,000 | 31,424 logic cells (41,403 with buffers and ties), 6,732 flip-flops, `NUM_EP` = 6 | runs/synth-size.rst, 9c00279 |
-| core utilization at the floorplan | 53% | 53.0% synthesized, 55.0% placed | check_floorplan on isb_core-place-1, b5d7283 |
-| placed setup, slow corner, ideal clocks, 5% OCV, 0.35 ns uncertainty | WNS at least -0.57 ns (5% of the period) | core_clk WNS -0.31 ns, TNS -2.34 ns over 15 endpoints | runs/isb_core-place-1.rst, b5d7283 |
-| SRAM read stage at placement | positive | +1.27 ns | same run |
-| arbitration loss at placement | positive | +2.04 ns | same run |
-| mutants, `isb_core` | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | runs/isb_core-bench.rst, 8a12e89 |
-| setup and hold in func and shift, slow and fast, with OCV | no violation | not run yet | |
-| static IR drop | 2% in isb_core, 1% from pads | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
-| per-bank report (routed length, worst slack) | delivered | not run yet | |
-| global route of `isb_core` | no overflow | 0 overflow, 16% of resources used, setup WNS +0.150 ns after repair (two corners loaded) | runs/isb_core-grt-2.rst, a30136f |
-| hold at global route | no violation | 1,396 endpoints, WNS -1.266 ns, mostly scan inputs; repair stopped with signal 11 | same run |
-| scan chains | four, balanced | 1,687, 1,688, 1,688, 1,688 registers, 6 lockup latches (check_floorplan) | same run |
+| read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
+| cells of `isb_core` | about 31,000 | 31,424 logic cells (41,403 with buffers and ties), 6,732 flip-flops | runs/synth-size.rst, 9c00279 |
+| core utilization | 53% | 52.96% synthesized, 57.01% routed (`make utilization`) | isb_core-route-3, 8c1bb52 |
+| line and branch coverage, both levels | at least 90% | 99.6% of lines, 99.6% of branches | `make cov-core cov-chip`, c1f0101 |
+| mutants, `isb_core` / `isb_chip` | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20 / 28 of 30 and 18 of 20 | `make bench-core bench-chip`, c1f0101 |
+| setup, func, slow, sign-off parasitics | no violation | -0.774 ns over 12 endpoints (SPI register read mux) | isb_core-signoff-1 |
+| hold, func, all corners | no violation | met | isb_core-signoff-1 |
+| htx window at the chip pins, slow | within +/-0.8 ns of htx_clk | rise hold -0.066 ns, fall setup -0.109 ns (flat timing) | isb_chip-signoff-1 |
+| lrx capture at the chip pins | positive | setup +2.16 ns, hold +0.42 ns or more | same |
+| static IR drop | 2% in isb_core, 1% from pads | IR_FIGURES | isb_core-signoff-1, isb_chip-signoff-1 |
+| DRC, LVS, antennas | clean | DRC_FIGURE; LVS passes in isb_core; 2 antenna nets in isb_core | both runs |
+| scan chains | four, balanced, every chain shifts | 1,687, 1,688, 1,688, 1,688 registers; all four pass the shift simulation | `make scan-sim-place`, 33c9d9f |
+| per-bank report | delivered | runs/isb_core-banks.csv | `make bank-report`, 518582d |
 
-Figures marked as runs name the record under runs/. The SRAM's timing comes
-from its Liberty views at all three corners.
+Figures marked as runs name the record under runs/.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) and the review
-table (doc/design_review.rst); the Murphi models of the ring protocol and the
-commit pipeline (`make model`); the full RTL at `NUM_EP` = 6; unit testbenches
-of the buffer, link, ring and host units; the chip testbench with its
-reference model (twelve runs, with the eleven cases from the models), passing
-at both levels, with mutants at `isb_core`;
-constraints by mode; `isb_core` through detailed placement within 5% of the
-period; the `isb_chip` pad ring around the core outline.
+table (doc/design_review.rst); the Murphi models (`make model`); the RTL,
+frozen; unit testbenches; the chip testbench with its reference model
+(thirteen tests, twelve at sign-off and late_itp as an extra bench) with
+coverage and mutants at both levels in CI; the four-state simulation; scan
+stitching and the scan shift simulation; `isb_core` through clock tree,
+global and detailed route, timing ECO, antenna repair, fill and GDS, and its
+views (LEF with antenna areas, Liberty for each corner written one corner a
+session); `isb_chip` with the real partition to GDS with seal ring and fill;
+the project's own scripts (flat timing, bank report, utilization, IR split).
 
-Open: hold repair, detailed routing and GDS of both levels; the complete
-`signoff` run at both levels; the scan shift simulation (tests/scan/run.sh
-exists and fails on all four chains of a development netlist, with about half
-the bits wrong and no delay matching, cause not found; it is not in
-`make test`); flat
-timing across the levels; the four-state simulation; the per-bank report; IR
-drop; coverage; the partition's timing views; RTL freeze. signoff/pending lists
-what sign-off does not yet pass.
+Open, each a row in signoff/pending: setup at the slow corner on the SPI
+register read mux, the htx window (partition and chip pins, slow corner), the
+shift-mode hold of functional inputs and the spi_miso shift output, clock
+slew and port skew in shift, capacitance and slew leftovers, one clock buffer
+with a fanout of 16, SRAM output load at the fast corner, two antenna nets,
+routing rule findings of the sign-off checker (minimum area), and at the chip
+the timing model's view of the forwarded clocks and the items that wait for
+`isb_core` to pass. OPEN_DETAIL
 
 Known weaknesses:
 
-- The chip testbench drives `test_mode` high for its first nanosecond. With a
-  select that never changes, Verilator (under the sign-off tool's cell models)
-  folds the clock muxes, merges the muxed hclk into the pin and was seen to
-  miss one falling edge of it at the DDR outputs.
-- Three mutants survive at `isb_core` that no test at the pins provokes: the
-  link capture's `live` flag without reset, the hclk-side reset term of
-  `clk_rst` stuck at 1, and the falling-half marker register of `htx_ddr`
-  without reset (runs/isb_core-bench.rst).
+- The partition's htx window misses at the slow corner because the hclk tree
+  reaches the DDR registers along 1.7 mm of the east and north edges with
+  about 0.3 ns of skew between leaves. The flat check at the chip pins, with
+  the pads, misses by 0.066 ns (rise hold) and 0.109 ns (fall setup).
+- An ITP waits in `hevt_rx`'s FIFO behind up to nine requests. The latency of
+  12 cycles that the scheduler assumes then no longer holds, and two queued
+  ITPs in consecutive cycles could make three boundaries within one jitter
+  sweep, which the sweep's single queue slot does not hold. Found by reading
+  the RTL, not simulated.
+- The sign-off run of `isb_core` was repeated after the machine ran out of
+  memory with both levels' DRC at once; DRC now runs as its own invocation.
+- The ECO reroutes every SRAM net: the router reads some of its own wires at
+  SRAM pins back as diagonal (DRT-1010) once the database has been written.
+- The chip testbench drives `test_mode` high for its first nanosecond, since
+  Verilator under the sign-off tool's cell models folded a constant clock-mux
+  select and missed one falling hclk edge.
+- Three mutants survive at `isb_core` that no test at the pins provokes
+  (runs/isb_core-bench.rst), and at `isb_chip` two: the SPI toggle
+  synchronizer inverted (one extra ID read after reset, overwritten) and the
+  falling-half data register of `htx_ddr` without reset.
 - Bursts of frames under 32 bytes leave idle bus cycles between frames,
-  because each descriptor is read before its payload (chip run short_bursts).
-- The cases from the models that need an exact cycle are swept from the pins
-  in steps of about one core cycle (runs ring_cases and host_cases). The sweep
-  of a link reset around an open has about one repetition on each side of its
-  change point, and the request against a CTX_BASE write accepts either
-  answer over the whole sweep, so a late request wrongly granted would pass.
-- The sweep ranges were set from the RTL's observed latencies, so a change of
-  pipeline latency can move a change point out of its sweep (each repetition
-  prints a SWEEP line).
+  because each descriptor is read before its payload.
+- The scan shift simulation is zero-delay (Icarus Verilog 13 with the kit's
+  models), so hold in shift comes from static timing only.
+- late_itp counts for coverage and mutants as an extra bench, which a release
+  does not count.
 
 ## Using the repository
 
 The tools it needs are on the machine: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the IHP SG13G2 platform, the IHP SG13G2 kit in
-`$PDK_ROOT`, Yosys, OpenROAD, Verilator, KLayout and, for `make model`, the
-Debian package rumur.
+`$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog 13, KLayout and, for
+`make model`, the Debian package rumur.
 
 The test command, which CI runs through .ci/run:
 
     make test
 
-It runs the unit testbenches, the chip testbench at both levels through
-`signoff run --only lock,design,bench` (with mutants at `isb_core`), the flow
-of `isb_core` through detailed placement with its checks, the floorplan and
-scan check and its failing cases, and `signoff run --early` at both levels,
-and ends with a line `checks: N passed, N failed`.
+It runs the unit testbenches, the four-state simulation and its failing case,
+the chip testbench at both levels with mutants and coverage through `signoff
+run --only`, the flow of `isb_core` through detailed placement with its
+floorplan and scan checks and their failing cases, the scan shift simulation
+of the placed netlist and its five broken copies, and `signoff run --early` at
+both levels, and ends with a line `checks: N passed, N failed`.
 
-Other targets: `make isb_core-place-report` (placed timing),
-`make isb_core-place-picture`, `make isb_chip-floorplan`, `make model`.
+`make signoff` rebuilds both levels from the sources (synthesis, floorplan,
+placement, tree, routes, ECO, final, GDS, views, the chip) and runs `signoff`
+on both, the scan simulation of the final netlist and the project's own
+checks (`make project-checks`: flat timing at both corners and modes, the
+per-bank report, utilization and the IR split, with `project-checks-bad` for
+their failing cases). `make views` gathers the hand-off views in build/views.
 Flow stages rerun only when the content of their inputs changes
 (scripts/stage.sh), so build/ can be kept between checkouts.
+
+The project's own scripts measure only what `signoff` does not: flat timing
+across both levels (the tool times the chip through the partition's Liberty),
+the per-bank table, utilization as the specification defines it and the IR
+split between levels.
 
 | folder | contents |
 |---|---|
 | rtl/ | Verilog, one module per file |
 | tb/ | chip testbench `isb_tb`, its reference model, the buffer unit testbench |
-| tests/ | unit testbenches and their scripts, test inputs in tests/cases |
+| tests/ | unit testbenches, scan and four-state simulations, test inputs in tests/cases |
 | model/ | Murphi models |
 | flow/ | ORFS configuration, constraints by mode and Tcl hooks of both levels |
 | signoff/ | sign-off configuration of both levels, locked limits, pending items |
 | designs/ | design descriptions for `signoff` |
 | doc/ | specification, interface, review table |
-| runs/ | table of runs and a record of each run that decided something |
+| runs/ | table of runs, sign-off results and a record of each run that decided something |
 | scripts/ | the project's own checks and helpers |
