@@ -29,7 +29,7 @@ CORE_SYNTH_INPUTS = rtl/*.v flow/isb_core/config.mk flow/isb_core/func.sdc flow/
 CORE_FLOORPLAN_INPUTS = $(addprefix flow/isb_core/,outline.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl) \
   flow/isb_chip/pad_plan.tcl
 CORE_PLACE_INPUTS = $(addprefix flow/isb_core/,scan_chains.tcl place_checks.tcl io_cells.tcl legal_checks.tcl)
-CORE_CTS_INPUTS = flow/isb_core/cts.tcl
+CORE_CTS_INPUTS = flow/isb_core/cts.tcl flow/isb_core/corner_slack.tcl
 CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl
 CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl flow/isb_core/drt_antennas.tcl
 
@@ -131,7 +131,7 @@ isb_core-route: isb_core-grt
 # The ECO's result becomes 5_route.odb, which the final stages read again.
 ECO_PARASITICS = build/signoff/eco-parasitics
 isb_core-eco: isb_core-route
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl flow/isb_core/drt_antennas.tcl" \
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl flow/isb_core/drt_antennas.tcl flow/isb_core/corner_slack.tcl" \
 	  bash -c "set -e; rm -f $(CORE_RESULTS)/5_4_eco.odb; $(CORE_ORFS) do-finish; \
 	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS); \
 	    $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \

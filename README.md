@@ -19,7 +19,7 @@ corner. The chip around it is in runs/isb_chip-route-1.png.*
 
 The design is **not signed off**. Both levels have a routed database and a GDS,
 and each has had a complete `signoff` run (runs isb_core-signoff-1 and
-isb_chip-signoff-1, configuration at commit COMMIT_SIGNOFF). What failed stands
+isb_chip-signoff-1, configuration at commit 518582d). What failed stands
 in signoff/pending, a row each with its figure; runs/signoff.csv lists every
 check of both runs.
 
@@ -44,10 +44,10 @@ report, a review or a failing test.
 | hold, func, all corners | no violation | met | isb_core-signoff-1 |
 | htx window at the chip pins, slow | within +/-0.8 ns of htx_clk | rise hold -0.066 ns, fall setup -0.109 ns (flat timing) | isb_chip-signoff-1 |
 | lrx capture at the chip pins | positive | setup +2.16 ns, hold +0.42 ns or more | same |
-| static IR drop | 2% in isb_core, 1% from pads | IR_FIGURES | isb_core-signoff-1, isb_chip-signoff-1 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.513% (VSS), 0.424% (VDD); from the pads 0.539% (VDD), 0.414% (VSS); 0.963% in all (`make ir-levels`) | isb_core-signoff-1, isb_chip-signoff-1 |
 | DRC, LVS, antennas | clean | DRC_FIGURE; LVS passes in isb_core; 2 antenna nets in isb_core | both runs |
 | scan chains | four, balanced, every chain shifts | 1,687, 1,688, 1,688, 1,688 registers; all four pass the shift simulation | `make scan-sim-place`, 33c9d9f |
-| per-bank report | delivered | runs/isb_core-banks.csv | `make bank-report`, 518582d |
+| per-bank report | delivered | runs/isb_core-banks.csv, written by `make bank-report` (scripts/bank_report.tcl): request setup +7.70 ns or more, return setup +0.95 ns or more at slow, hold +0.09 ns or more at fast | flat timing on both sign-off runs, 518582d |
 
 Figures marked as runs name the record under runs/.
 
@@ -71,7 +71,7 @@ slew and port skew in shift, capacitance and slew leftovers, one clock buffer
 with a fanout of 16, SRAM output load at the fast corner, two antenna nets,
 routing rule findings of the sign-off checker (minimum area), and at the chip
 the timing model's view of the forwarded clocks and the items that wait for
-`isb_core` to pass. OPEN_DETAIL
+`isb_core` to pass.
 
 Known weaknesses:
 
@@ -84,8 +84,18 @@ Known weaknesses:
   ITPs in consecutive cycles could make three boundaries within one jitter
   sweep, which the sweep's single queue slot does not hold. Found by reading
   the RTL, not simulated.
-- The sign-off run of `isb_core` was repeated after the machine ran out of
-  memory with both levels' DRC at once; DRC now runs as its own invocation.
+- The first sign-off run of `isb_core` was lost when the machine ran out of
+  memory with both levels' DRC at once (a full-chip deck took up to 14 GB), so
+  each level's DRC ran in an invocation of its own.
+- `test_mode` has no input buffer inside `isb_core` (the flow's buffer_ports
+  skips inputs under case analysis), so its pad drives every test-mux select
+  and scan_out gate, with 2.56 ns of slew at the pad's core pin.
+- The flat timing script counts the chip's 72 port nets, which join a port to
+  its pad inside the bond pad and carry no wire, as unannotated, and so fails
+  its own parasitics line on every run.
+- The chip's recorded sign-off run computed power and IR before `isb_core`'s
+  run had finished, so its power (48.9 mW) leaves `isb_core` out; the IR
+  figures above come from a later `--only power,ir` run (96.2 mW).
 - The ECO reroutes every SRAM net: the router reads some of its own wires at
   SRAM pins back as diagonal (DRT-1010) once the database has been written.
 - The chip testbench drives `test_mode` high for its first nanosecond, since
