@@ -60,4 +60,7 @@ unannotated``: the chip's port nets, which join a port to its pad inside the
 bond pad and carry no wire. The script counts them as unannotated; it does not
 yet tell them apart from a net that lost its parasitics.
 
-DRC: DRC_RESULT
+DRC did not finish. In its own invocation (``--only drc``, two cores), the
+kit's maximal deck on the full chip, with isb_core's layout and the fill merged,
+grew past 26 GB in 30 minutes beside isb_core's DRC and was stopped before the
+machine ran out of memory. The chip's DRC is still to be run alone.

@@ -84,6 +84,10 @@ aside, as in the tree's repair::
     after the ECO, forwarded outputs aside, fast corner: setup WNS 5.043 ns, TNS 0.00 ns, hold WNS 0.081 ns
 
 The figures after the ECO come from the flow's own extraction, not sign-off's.
+That extraction ran before the database was written, and extract_parasitics
+drops the router's minimum-area patches, so the written database lost them:
+sign-off's DRC found 40,830 M2.d to M4.d markers (isb_core-signoff-1).
+eco.tcl now writes the database first; that change has not been run.
 Three ECO attempts failed before this one: the router stopped with DRT-1010
 (a diagonal wire) on SRAM-pin nets that it had routed itself, once the
 database had been written and read back. Every SRAM net is therefore routed

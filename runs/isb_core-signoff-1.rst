@@ -51,4 +51,18 @@ chip testbench's workload activity (47.2 mW). Functional hold meets at every
 corner; the shift-mode hold misses are the functional inputs' D pins, which
 scan_en deselects.
 
-DRC: DRC_RESULT
+DRC (``--only drc``, its own invocation), from the decks' reports::
+
+    front     0 markers
+    wells     0
+    back     31   M2.b 17, M2.a 14 (at SRAM pins, y = 2103.29 um)
+    extra1    0
+    extra2    0
+    extra3    0
+    extra5   40830   M2.d 35,933, M3.d 3,763, M4.d 1,134
+
+DRC_TAIL
+
+The minimum-area markers come from the ECO: it extracted parasitics before
+writing the database, and extract_parasitics drops the router's patches.
+eco.tcl now writes the database first; that has not been run.

@@ -19,14 +19,13 @@ proc extract {} {
 
 source $::env(CORE_FLOW_DIR)/corner_slack.tcl
 
-# sign-off's own parasitics of the routed database, where given, else the flow's
-# extraction
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-} else {
-    extract
+# sign-off's own parasitics of the routed database. The flow's extraction would drop the
+# router's minimum-area patches from the wires that the ECO keeps.
+if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
+    error "eco: ECO_SPEF_DIR names no folder of sign-off parasitics"
 }
+read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 set forwarded_outputs [get_ports {htx_data[*] htx_mark[*] bc_data[*] bc_ctl}]
 set_false_path -to $forwarded_outputs
 report_corner_slack "routed, forwarded outputs aside"
@@ -160,6 +159,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 
 source $::env(CORE_FLOW_DIR)/drt_antennas.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
+# The database is written before extraction, which drops the router's minimum-area
+# patches from the wires (the sign-off run's DRC found 40,830 M2.d to M4.d markers on
+# a database written after it).
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 unset_path_exceptions -to $forwarded_outputs
 extract
 set_false_path -to $forwarded_outputs
@@ -167,5 +171,3 @@ report_corner_slack "after the ECO, forwarded outputs aside"
 unset_path_exceptions -to $forwarded_outputs
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 1 -format end
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
