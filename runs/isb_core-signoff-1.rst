@@ -64,5 +64,11 @@ DRC (``--only drc``, its own invocation), from the decks' reports::
 DRC_TAIL
 
 The minimum-area markers come from the ECO: it extracted parasitics before
-writing the database, and extract_parasitics drops the router's patches.
+writing the database, and extract_parasitics drops the router's patches. A
+count of the RECT entries in each database's wires (a scratch script, not
+committed) shows it::
+
+    5_3_fillcell.odb (detailed route): 73248 patches on 30933 nets
+    5_4_eco.odb (after the ECO):       0 patches on 0 nets
+
 eco.tcl now writes the database first; that has not been run.

@@ -18,10 +18,12 @@ pin edges, logic in the west and east columns, the keep-out at the southeast
 corner. The chip around it is in runs/isb_chip-route-1.png.*
 
 The design is **not signed off**. Both levels have a routed database and a GDS,
-and each has had a complete `signoff` run (runs isb_core-signoff-1 and
-isb_chip-signoff-1, configuration at commit 518582d). What failed stands
-in signoff/pending, a row each with its figure; runs/signoff.csv lists every
-check of both runs.
+and each has been through every `signoff` check but DRC in one recorded run,
+with DRC in an invocation of its own (runs isb_core-signoff-1 and
+isb_chip-signoff-1, configuration at commit 518582d). The chip's DRC has not
+finished on this machine yet. What failed stands in signoff/pending, a row
+each with its figure; runs/signoff.csv holds both runs' figures, written by
+`signoff run --record`.
 
 **RTL freeze** is declared at commit 038c2c6 (the scheduler's late-ITP rule,
 the last RTL change). The outlines are fixed from the utilization target of
