@@ -61,7 +61,8 @@ DRC (``--only drc``, its own invocation), from the decks' reports::
     extra3    0
     extra5   40830   M2.d 35,933, M3.d 3,763, M4.d 1,134
 
-DRC_TAIL
+The kit's maximal deck and one more deck were still running after 97 minutes
+when the work stopped, so their markers are not counted here.
 
 The minimum-area markers come from the ECO: it extracted parasitics before
 writing the database, and extract_parasitics drops the router's patches. A
@@ -71,4 +72,10 @@ committed) shows it::
     5_3_fillcell.odb (detailed route): 73248 patches on 30933 nets
     5_4_eco.odb (after the ECO):       0 patches on 0 nets
 
-eco.tcl now writes the database first; that has not been run.
+eco.tcl now writes the database first. Run again with that change (commit
+03651ce, same parasitics), the ECO gave the same slack lines and a database
+with its patches::
+
+    5_4_eco.odb (ECO, database written before extraction): 73590 patches on 31138 nets
+
+That database has not been through the final stages, GDS or sign-off.

@@ -47,7 +47,7 @@ report, a review or a failing test.
 | htx window at the chip pins, slow | within +/-0.8 ns of htx_clk | rise hold -0.066 ns, fall setup -0.109 ns (flat timing) | isb_chip-signoff-1 |
 | lrx capture at the chip pins | positive | setup +2.16 ns, hold +0.42 ns or more | same |
 | static IR drop | 2% in isb_core, 1% from pads | isb_core 0.513% (VSS), 0.424% (VDD); from the pads 0.539% (VDD), 0.414% (VSS); 0.963% in all (`make ir-levels`) | isb_core-signoff-1, isb_chip-signoff-1 |
-| DRC, LVS, antennas | clean | isb_core: 40,830 minimum-area markers (patches dropped before the ECO's write, fixed in eco.tcl, not rerun) and 31 at SRAM pins; LVS passes; 2 antenna nets. isb_chip: DRC not judged yet (the full-chip maximal deck passed 26 GB and was stopped) | both runs |
+| DRC, LVS, antennas | clean | isb_core: 40,830 minimum-area markers (patches dropped before the ECO's write; fixed in eco.tcl, not yet signed off), with the kit's maximal deck unfinished, and 31 at SRAM pins; LVS passes; 2 antenna nets. isb_chip: DRC not judged yet (the full-chip maximal deck passed 26 GB and was stopped) | both runs |
 | scan chains | four, balanced, every chain shifts | 1,687, 1,688, 1,688, 1,688 registers; all four pass the shift simulation | `make scan-sim-place`, 33c9d9f |
 | per-bank report | delivered | runs/isb_core-banks.csv, written by `make bank-report` (scripts/bank_report.tcl): request setup +7.70 ns or more, return setup +0.95 ns or more at slow, hold +0.09 ns or more at fast | flat timing on both sign-off runs, 518582d |
 
@@ -100,8 +100,9 @@ Known weaknesses:
   figures above come from a later `--only power,ir` run (96.2 mW).
 - The routed database lost the router's minimum-area patches, because the
   ECO extracted parasitics before writing it; sign-off's DRC of `isb_core`
-  finds 40,830 M2.d to M4.d markers. eco.tcl now writes first, which has not
-  been run yet.
+  finds 40,830 M2.d to M4.d markers. With eco.tcl writing first, the ECO
+  keeps the patches (73,590), but that database has not been taken to GDS and
+  sign-off yet.
 - The ECO reroutes every SRAM net: the router reads some of its own wires at
   SRAM pins back as diagonal (DRT-1010) once the database has been written.
 - The chip testbench drives `test_mode` high for its first nanosecond, since
