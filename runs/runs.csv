@@ -4,3 +4,7 @@ isb_core-place-1,b5d7283,3_place,-0.31,-2.34,,,,4622827,core_clk at slow with id
 isb_core-cts-1,e7970c5 with flow/isb_core/cts.tcl,4_cts,-0.93,-9.87,-1.06,,,4785115,slow corner alone; internal groups meet; misses are htx and bc ports
 isb_core-grt-1,e7970c5 with flow/isb_core/cts.tcl and grt.tcl,5_1_grt (stopped),,,,28966,,,overflow not converging; SRAMs block Metal1 to Metal4 and only the 60 um column gap crosses the array
 isb_core-grt-2,see runs/isb_core-grt-2.rst,5_1_grt (stopped),0.150,0.0,-1.266,0,,,gap 120 um and soft blockages; setup after repair at global route; hold repair crashed (signal 11)
+isb_core-route-3,8c1bb52,6_final (after the ECO),0.008,0.0,0.081,0,,893305,flow's extraction after the ECO; forwarded outputs aside; sign-off reads -0.774 (run isb_core-signoff-1)
+isb_core-signoff-1,518582d,signoff,-0.774,-2.48,-5.587,,40861,893305,sign-off; hold figure is shift mode on functional inputs; func hold met; DRC without the maximal deck
+isb_chip-route-1,8c1bb52,6_final,,,,0,,,pad ring around isb_core-route-3; DRT 0 violations; antenna 0
+isb_chip-signoff-1,518582d,signoff,-6.679,,-0.960,,,,sign-off through isb_core's timing model; htx judged by flat timing (-0.109 ns at slow); DRC not judged
