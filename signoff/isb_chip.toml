@@ -76,6 +76,12 @@ modes = ["shift"]
 from = ["hevt", "lrx_data", "lrx_ctl", "spi_mosi", "u_core.htx_data", "u_core.htx_mark", "u_core.spi_miso"]
 reason = "in shift the clock muxes inside isb_core put the registers behind these pins on core_clk, which the timing model does not show; only the scan ports carry data in shift"
 
+# Layout decks: the kit's main rules. Its extra rules are left out, as a
+# release of over 10,000 cells leaves them out (the run prints this); on a 3 mm die
+# they took over 97 minutes on isb_core and over 26 GB on isb_chip without finishing.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 

@@ -90,6 +90,12 @@ from = ["spi_cs_n"]
 to = ["u_spi_slave.bit_count", "u_spi_slave.shift_out"]
 reason = "spi_cs_n high clears the SPI bit counter and shift register between transfers, while sclk is idle low (SPI mode 0)"
 
+# Layout decks: the kit's main rules. Its extra rules are left out, as a
+# release of over 10,000 cells leaves them out (the run prints this); on a 3 mm die
+# they took over 97 minutes on isb_core and over 26 GB on isb_chip without finishing.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 

@@ -51,3 +51,10 @@ set_output_delay {*}$bc_outside -min 0.0 [get_ports {bc_data[*] bc_ctl}]
 # has no hold check.
 set_max_delay -ignore_clock_latency 11.428 -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
+
+# With scan_en = 1 every scan flop takes its scan input, so the functional data inputs
+# reach no register that shifts, and their paths to the functional D pins are cut. The
+# scan shift simulation (tests/scan) drives these inputs at random twice in every shift
+# cycle and checks every chain bit, and a copy of the netlist in which hevt[0] leaks
+# into one chain fails it.
+set_false_path -from [get_ports {lrx_data[*] lrx_ctl[*] hevt[*] spi_mosi}]

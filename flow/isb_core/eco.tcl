@@ -85,10 +85,15 @@ for {set chain 0} {$chain < 4} {incr chain} {
     puts "eco: scan_out\[$chain\] gated by test_mode"
 }
 
+# Repair reads sign-off's parasitics, and a net that it changes has none until the
+# router has run (EST-0027: wire load models). Hold repair put a 0.7 ns delay cell on
+# the register read mux, a path that sign-off then missed by 0.774 ns while the ECO's
+# own extraction, whose wires carry about 10% less capacitance than sign-off's slow
+# corner, read +0.008 ns. Both repairs keep 0.3 ns of setup, as after the tree.
 set ::env(MATCH_CELL_FOOTPRINT) 0
 repair_design -verbose
-repair_timing -setup -setup_margin 0.1 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 detailed_placement
 check_placement -verbose
 

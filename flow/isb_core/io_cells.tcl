@@ -138,3 +138,28 @@ foreach bterm $forwarded {
     }
 }
 puts "io_cells: $delayed delay cells on the back channel's data"
+
+# test_mode is held by case analysis, so buffer_ports gave it no input buffer and its
+# pad drove every test-mux select and scan_out gate across the die (2.56 ns of slew
+# at the chip's pad). A buffer beside the port takes those loads; repair after the
+# tree sizes and splits its net like any other.
+set test_bterm [$block findBTerm test_mode]
+set test_loads {}
+foreach iterm [[$test_bterm getNet] getITerms] {
+    lappend test_loads [sta_pin $iterm]
+}
+if {[llength $test_loads] > 1 || ![string match sg13g2_buf_* [[[[lindex [[$test_bterm getNet] getITerms] 0] getInst] getMaster] getName]]} {
+    set box [$test_bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    # a cell's width inward from the port, on whichever edge it stands
+    set inset [expr {10 * $dbu}]
+    set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+    set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$test_bterm getNet] getName]] \
+        -load_pins $test_loads -buffer_name io_test_mode_buffer -net_name io_test_mode_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "io_cells: test_mode buffered ahead of [llength $test_loads] loads"
+} else {
+    puts "io_cells: test_mode already has its input buffer"
+}

@@ -22,6 +22,23 @@ module scan_tb;
     reg        scan_en = 1'b1;
     reg  [3:0] scan_in = 4'd0;
 
+    // Functional data inputs change at random twice in every shift cycle: with
+    // scan_en = 1 every register takes its scan input, so no chain bit may follow them
+    // (the shift-mode constraints cut their paths on this ground).
+    reg  [15:0] lrx_data = 16'd0;
+    reg  [1:0] lrx_ctl = 2'd0;
+    reg  [8:0] hevt = 9'd0;
+    reg        spi_mosi = 1'b0;
+    reg  [31:0] input_lfsr = 32'h3c5a_9e17;
+
+    task automatic change_inputs;
+        integer step;
+        for (step = 0; step < 28; step = step + 1) begin
+            input_lfsr = {input_lfsr[30:0], input_lfsr[31] ^ input_lfsr[21] ^ input_lfsr[1] ^ input_lfsr[0]};
+        end
+        {lrx_data, lrx_ctl, hevt, spi_mosi} = input_lfsr[27:0];
+    endtask
+
     wire       htx_clk;
     wire [15:0] htx_data;
     wire [3:0] htx_mark;
@@ -37,19 +54,19 @@ module scan_tb;
         .core_clk  (core_clk),
         .rst_n     (rst_n),
         .lrx_clk   (1'b0),
-        .lrx_data  (16'd0),
-        .lrx_ctl   (2'd0),
+        .lrx_data  (lrx_data),
+        .lrx_ctl   (lrx_ctl),
         .hclk      (1'b0),
         .htx_clk   (htx_clk),
         .htx_data  (htx_data),
         .htx_mark  (htx_mark),
-        .hevt      (9'd0),
+        .hevt      (hevt),
         .bc_clk    (bc_clk),
         .bc_data   (bc_data),
         .bc_ctl    (bc_ctl),
         .spi_sclk  (1'b0),
         .spi_cs_n  (1'b0),
-        .spi_mosi  (1'b0),
+        .spi_mosi  (spi_mosi),
         .spi_miso  (spi_miso),
         .test_mode (test_mode),
         .scan_en   (scan_en),
@@ -103,7 +120,9 @@ module scan_tb;
                 scan_in[chain] = lfsr[chain][0];
                 sent[chain][cycle] = lfsr[chain][0];
             end
+            change_inputs;
             @(negedge core_clk);
+            change_inputs;
             #(PERIOD / 4.0);
             for (chain = 0; chain < 4; chain = chain + 1) begin
                 received[chain][cycle] = scan_out[chain] === 1'b1;

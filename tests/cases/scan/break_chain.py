@@ -55,11 +55,20 @@ def main():
     # register 1200 of chain 2 loads its functional input while the others shift
     scan_enable = set_pin(text, registers[(2, 1200)], "SCE", "1'b0")
 
+    # register 600 of chain 0 shifts only while hevt[0] is low (its scan enable is
+    # hevt[0] inverted): a functional input that leaks into a chain, seen only while
+    # that input moves, since the chain still traces whole
+    leak_register = registers[(0, 600)]
+    leak = set_pin(text, leak_register, "SCE", "scan_leak_net")
+    place, _ = instance_span(leak, leak_register)
+    leak = (leak[:place] + "  wire scan_leak_net;\n"
+            + "  sg13g2_inv_1 scan_leak_inv (.A(hevt[0]), .Y(scan_leak_net));\n" + leak[place:])
+
     # the lockup latch into the hclk group is clocked by core_clk
     lockup = set_pin(text, "scan_lockup_3_1", "GATE_N", "core_clk")
 
     for case, content in (("cut_link", cut), ("swap_links", swap), ("scan_enable", scan_enable),
-                          ("lockup_clock", lockup)):
+                          ("lockup_clock", lockup), ("functional_leak", leak)):
         if content == text:
             raise SystemExit(f"break_chain: {case} left the netlist unchanged")
         with open(os.path.join(output_dir, case + ".v"), "w") as output:
@@ -68,6 +77,7 @@ def main():
     print(f"swap_links: {first} and {second} exchange SCD")
     print(f"scan_enable: {registers[(2, 1200)]} SCE tied low")
     print("lockup_clock: scan_lockup_3_1 GATE_N on core_clk")
+    print(f"functional_leak: {leak_register} SCE from hevt[0] inverted")
 
 
 if __name__ == "__main__":

@@ -38,6 +38,7 @@ cut_link chain 1 broken, stops at net 1'b0
 swap_links chain 0 broken, reaches scan_in\[1\]
 scan_enable first wrong register is number 1200 from scan_in
 lockup_clock lockup scan_lockup_3_1 is not on its launching register's clock
+functional_leak first wrong register is number 600 from scan_in
 CASES
 
 # the cell check under Verilator, whose flop models stay in reset
