@@ -54,6 +54,11 @@ foreach port {bc_clk htx_clk} {
 estimate_parasitics -placement
 report_corner_slack "after the SRAM gates and port drivers"
 
+# htx DDR registers' clock arrivals evened out ahead of repair
+source $::env(CORE_FLOW_DIR)/htx_skew.tcl
+balance_htx_clocks
+report_corner_slack "after the htx clock balance"
+
 # Forwarded clocks take their latency from both corners in this session, so repair
 # chases windows that are not there (htx_clk) and hold misses that one corner at a time
 # does not show (bc_clk, divided). Their outputs are kept out of repair here and judged
