@@ -88,13 +88,20 @@ ir-levels:
 project-checks: flat-timing bank-report utilization ir-levels
 
 # Each check fails on a bad input: an htx window narrowed below the pads' own spread,
-# a missing SPEF, a missing synthesized database, and IR limits that add up to 3.5%.
+# an isb_core SPEF less one net, a missing SPEF, a missing synthesized database, and
+# IR limits that add up to 3.5%.
 flat-timing-bad: $(CHECKS)/isb_chip_slow.spef
 	mkdir -p $(CHECKS)/flat_timing
 	! $(FLAT) MODE=func CORNER=slow SDC=tests/cases/flat_timing/htx_window.sdc CORE_SDC=flow/isb_core/func.sdc \
 	  CORE_SPEF=$(CORE_SPEF_slow) CHIP_SPEF=$(CHECKS)/isb_chip_slow.spef \
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/htx_window.log 2>&1
 	grep -E '^FAIL htx window (rise|fall)' $(CHECKS)/flat_timing/htx_window.log
+	driver=$$(python3 tests/cases/flat_timing/drop_net.py $(CORE_SPEF_slow) $(CHECKS)/flat_timing/isb_core_less_net.spef) && \
+	! $(FLAT) MODE=func CORNER=slow SDC=flow/isb_chip/func.sdc CORE_SDC=flow/isb_core/func.sdc \
+	  CORE_SPEF=$(CHECKS)/flat_timing/isb_core_less_net.spef CHIP_SPEF=$(CHECKS)/isb_chip_slow.spef \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/missing_net.log 2>&1 && \
+	grep -E '^FAIL parasitics +1 loaded drivers unannotated, 0 partially,' $(CHECKS)/flat_timing/missing_net.log \
+	  | grep -F " u_core/$$driver"
 
 bank-report-bad:
 	mkdir -p $(CHECKS)

@@ -34,6 +34,33 @@ proc has_loads {name} {
     return [expr {$loads > 0}]
 }
 
+proc port_to_pad {name} {
+    set driver [sta::find_pin $name]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set pads 0
+    set others 0
+    set pins [$driver connected_pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set instance [get_full_name [$pin instance]]
+        set cell [get_property [$pin instance] ref_name]
+        if {[$pin port_name] eq "pad"
+            && ([string match u_pad_* $instance] && [string match sg13g2_IOPad* $cell]
+                || [string match IO_BOND_u_pad_* $instance] && $cell eq "bondpad_70x70")} {
+            incr pads
+        } else {
+            incr others
+        }
+    }
+    $pins finish
+    return [expr {$pads > 0 && $others == 0}]
+}
+
 puts "flat timing of isb_chip, mode $mode, corner $corner"
 puts "netlists: $::env(CHIP_NETLIST) with $::env(CORE_NETLIST) at u_core"
 puts "parasitics: $chip_spef, $core_spef at u_core"
@@ -41,17 +68,25 @@ puts "parasitics: $chip_spef, $core_spef at u_core"
 # parasitics
 #
 # Every driver that has a load must be annotated. Drivers with no load (the tree's
-# load cells) are left out of the count.
+# load cells) are left out of the count. A chip pin sits on Metal5 inside its bond
+# pad, so its net to the pad cell has no wire and nothing is extracted for it. Such
+# an unannotated net is counted apart when it joins only chip pins and the pad pins
+# of the pad cells and their bond pads.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set missing {}
 set partial {}
+set pad_nets {}
 set list missing
 foreach line [split $annotation "\n"] {
     if {[regexp {^Found (\d+) partially} $line]} {
         set list partial
-    } elseif {[regexp {^ (\S+)$} $line -> name] && [has_loads $name]} {
+    } elseif {![regexp {^ (\S+)$} $line -> name] || ![has_loads $name]} {
+        continue
+    } elseif {$list eq "missing" && [port_to_pad $name]} {
+        lappend pad_nets $name
+    } else {
         lappend $list $name
     }
 }
@@ -59,7 +94,8 @@ if {![regexp {Found \d+ unannotated} $annotation]} {
     judge parasitics 0 "no annotation report"
 } else {
     judge parasitics [expr {[llength $missing] + [llength $partial] == 0}] \
-        "[llength $missing] loaded drivers unannotated, [llength $partial] partially\
+        "[llength $missing] loaded drivers unannotated, [llength $partial] partially,\
+         [llength $pad_nets] port-to-pad nets without wires\
          [join [lrange [concat $missing $partial] 0 3] {, }]"
 }
 

@@ -73,8 +73,8 @@ reason = "scan_out leaves isb_core through an AND with test_mode, so it is const
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["hevt", "lrx_data", "lrx_ctl", "spi_mosi", "u_core.htx_data", "u_core.htx_mark", "u_core.spi_miso"]
-reason = "in shift the clock muxes inside isb_core put the registers behind these pins on core_clk, which the timing model does not show; only the scan ports carry data in shift"
+from = ["u_core.htx_data", "u_core.htx_mark", "u_core.spi_miso"]
+reason = "in shift the clock muxes inside isb_core put the registers behind these pins on core_clk, which the timing model does not show; only the scan ports carry data in shift, and the functional data inputs are held low"
 
 # Layout decks: the kit's main rules. Its extra rules are left out, as a
 # release of over 10,000 cells leaves them out (the run prints this); on a 3 mm die

@@ -27,6 +27,11 @@ set_case_analysis 1 [get_ports scan_en]
 # the tester holds rst_n high while the chains shift
 set_case_analysis 1 [get_ports rst_n]
 
+# The tester holds the functional data inputs low while the chains shift. Every
+# register behind them takes its scan input then, and the scan shift simulation drives
+# them at random all the same.
+set_case_analysis 0 [get_ports {lrx_data[*] lrx_ctl[*] hevt[*] spi_mosi}]
+
 # board
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
@@ -35,7 +40,7 @@ source /opt/signoff/sdc.tcl
 
 # every data port on core_clk, 0 to 20% of the 40 ns period
 set core_outside [at_mean_arrival core_clk]
-set data_inputs [get_ports {lrx_data[*] lrx_ctl[*] hevt[*] spi_mosi scan_in[*]}]
+set data_inputs [get_ports {scan_in[*]}]
 set data_outputs [get_ports {htx_clk htx_data[*] htx_mark[*] spi_miso scan_out[*]}]
 set_input_delay {*}$core_outside -max 8.0 $data_inputs
 set_input_delay {*}$core_outside -min 0.0 $data_inputs
@@ -51,10 +56,3 @@ set_output_delay {*}$bc_outside -min 0.0 [get_ports {bc_data[*] bc_ctl}]
 # has no hold check.
 set_max_delay -ignore_clock_latency 11.428 -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
-
-# With scan_en = 1 every scan flop takes its scan input, so the functional data inputs
-# reach no register that shifts, and their paths to the functional D pins are cut. The
-# scan shift simulation (tests/scan) drives these inputs at random twice in every shift
-# cycle and checks every chain bit, and a copy of the netlist in which hevt[0] leaks
-# into one chain fails it.
-set_false_path -from [get_ports {lrx_data[*] lrx_ctl[*] hevt[*] spi_mosi}]

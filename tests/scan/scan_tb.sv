@@ -22,9 +22,8 @@ module scan_tb;
     reg        scan_en = 1'b1;
     reg  [3:0] scan_in = 4'd0;
 
-    // Functional data inputs change at random twice in every shift cycle: with
-    // scan_en = 1 every register takes its scan input, so no chain bit may follow them
-    // (the shift-mode constraints cut their paths on this ground).
+    // Functional data inputs change at random twice in every shift cycle. With
+    // scan_en = 1 every register takes its scan input, so no chain bit may follow them.
     reg  [15:0] lrx_data = 16'd0;
     reg  [1:0] lrx_ctl = 2'd0;
     reg  [8:0] hevt = 9'd0;
