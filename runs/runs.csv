@@ -8,3 +8,4 @@ isb_core-route-3,8c1bb52,6_final (after the ECO),0.008,0.0,0.081,0,,893305,flow'
 isb_core-signoff-1,518582d,signoff,-0.774,-2.48,-5.587,,40861,893305,sign-off; hold figure is shift mode on functional inputs; func hold met; DRC without the maximal deck
 isb_chip-route-1,8c1bb52,6_final,,,,0,,,pad ring around isb_core-route-3; DRT 0 violations; antenna 0
 isb_chip-signoff-1,518582d,signoff,-6.679,,-0.960,,,,sign-off through isb_core's timing model; htx judged by flat timing (-0.109 ns at slow); DRC not judged
+isb_core-eco-fix-1,b5dd001 (ECO) with 2de8f9a and 39e1213 (sign-off configuration),signoff --only drc routing timing,-0.774,-2.48,-3.162,,0,,first pass's routed database through the fixed ECO write order; DRC main rules 0 markers; routing checker 0; shift hold now on D pins across test trees
