@@ -38,6 +38,11 @@ bench-core:
 bench-chip:
 	signoff run signoff/isb_chip.toml --only lock,design,bench,mutants --out build/signoff/bench-chip
 
+# ITPs behind requests in the host event FIFO, chip testbench on the RTL
+.PHONY: probe-itp-queue
+probe-itp-queue:
+	tests/probe/run_itp_queue.sh
+
 # line and branch coverage of all runs, at both levels
 cov-core:
 	signoff run signoff/isb_core.toml --only lock,design,bench,coverage --out build/signoff/cov-core

@@ -2785,6 +2785,129 @@ module isb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // ITPs queued behind requests in the host event FIFO
+
+  // The scheduler takes a request every second core cycle at best, and none
+  // while host_rd holds eight grants, so an ITP that follows requests on hevt
+  // can wait for them in the event FIFO. Endpoint 0 gets bursts and endpoint
+  // 1, whose ring stays empty, zero-length responses.
+  localparam int QUEUE_EP = 0;
+  localparam int EMPTY_EP = 1;
+
+  // Sends the ITP of host interval k right behind a run of requests, first
+  // the ones granted a burst (frames frames of length bytes each), then the
+  // zero-length ones. With second set, the ITP of interval k + 1 follows while
+  // the first still waits. The boundaries must keep the locked phase (low to
+  // high) with one back-channel word per host boundary. Clean ITPs in
+  // intervals k + 3 and k + 4 then bring the timer back.
+  task automatic queued_itp(int bursts, int frames, int length, int zero_length, bit second, real low, real high,
+                            string what);
+    int k;
+    int words_before;
+    int words;
+    realtime last;
+
+    // frames for the bursts
+    if (bursts > 0) begin
+      set_burst(QUEUE_EP, frames);
+      for (int f = 0; f < bursts * frames; f++) begin
+        void'(link_frame_next(QUEUE_EP, length));
+      end
+      wait_link_drained();
+    end
+
+    // requests, then the ITP in the next hclk cycle
+    k = grid_interval($realtime) + 1;
+    wait_until(grid_boundary(k) + 1000.0 * random_range(5, 40));
+    words_before = bc_words;
+    last = last_itp_sample;
+    for (int i = 0; i < bursts; i++) begin
+      request(QUEUE_EP);
+    end
+    for (int i = 0; i < zero_length; i++) begin
+      request(EMPTY_EP);
+    end
+    itp_event(host_count(k), grid_boundary(k), 0);
+    if (second) begin
+      itp_event(host_count(k + 1), grid_boundary(k + 1), grid_boundary(k + 1) + 1000.0 * random_range(3, 15));
+    end
+    while (last_itp_sample == last) begin
+      #100;
+    end
+    $display("%s: ITP of interval %0d sampled %0.1f us into it", what, k, (last_itp_sample - grid_boundary(k)) / 1000.0);
+    wait_host_idle();
+    if (second) begin
+      while (last_itp_sample < grid_boundary(k + 1)) begin
+        #100;
+      end
+    end
+    #(ITP_LATENCY * core_period + 1000.0);
+    model.take_itps($realtime);
+
+    // three host boundaries
+    wait_until(grid_boundary(k + 3) + 40000.0);
+    words = bc_words - words_before;
+    if (words != 3) begin
+      fail($sformatf("%s: %0d back-channel words for 3 host boundaries", what, words));
+    end
+    check_late_phase(low, high, what);
+    check_phase(what);
+    reg_check(REG_STATUS, {"STATUS ", what});
+
+    send_itp(k + 3, 1000.0 * random_range(50, 100));
+    send_itp(k + 4, 1000.0 * random_range(50, 100));
+  endtask
+
+  task automatic test_itp_queue();
+    real low;
+    real high;
+    context_setup(QUEUE_EP, 0, 8192, 0, 1);
+    context_setup(EMPTY_EP, 8192, 512, 0, 1);
+
+    // lock
+    start_grid();
+    host_count_base = (model.count + 16'h0567) & 16'h3FFF;
+    for (int k = 0; k < 4; k++) begin
+      send_itp(k, 1000.0 * random_range(3, 100));
+      if (k == 0) begin
+        phase_check_on = 1;
+        phase_offsets.delete();
+      end
+    end
+    wait_until(grid_boundary(4) + 20000.0);
+    low = 1.0e9;
+    high = -1.0e9;
+    foreach (phase_offsets[i]) begin
+      low = (phase_offsets[i] < low) ? phase_offsets[i] : low;
+      high = (phase_offsets[i] > high) ? phase_offsets[i] : high;
+    end
+    check_phase("before the queued ITPs");
+    reg_check(REG_STATUS, "STATUS before the queued ITPs");
+
+    // Requests at one per hclk cycle outrun the scheduler, and host_rd keeps
+    // up with zero-length grants. Runs of 36 requests and more were seen to
+    // overflow the event FIFO and lose a request, so 34 is the longest run.
+    queued_itp(0, 0, 0, 8, 0, low, high, "after an ITP behind 8 requests");
+    queued_itp(0, 0, 0, 34, 0, low, high, "after an ITP behind 34 requests");
+    queued_itp(0, 0, 0, 34, 0, low, high, "after another ITP behind 34 requests");
+
+    // One burst runs and eight grants fill host_rd's queue, so gr_ready is low
+    // and six requests wait in the event FIFO ahead of the ITP. The seventh
+    // entry is left free, because the write side sees reads two hclk cycles
+    // late and could drop the ITP.
+    queued_itp(1, 1, 64, 14, 0, low, high, "after an ITP behind a 64-byte burst and 14 requests");
+    queued_itp(1, 1, 1024, 14, 0, low, high, "after an ITP behind a 1024-byte burst and 14 requests");
+
+    // Two bursts of 15 frames of 1,024 bytes hold the FIFO head past the next
+    // host boundary, so the ITPs of two intervals are taken back to back.
+    queued_itp(2, 15, 1024, 9, 1, low, high, "after two ITPs behind two bursts of 15 frames");
+
+    reg_check(REG_STATUS, "STATUS at the end");
+    check_counters("at the end");
+    check_contexts("at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
   // cases from the ring model
 
   function automatic realtime edge_after(realtime t, realtime first, real period);
@@ -3050,6 +3173,7 @@ module isb_tb;
       "itp_intervals": watchdog_limit = 3.0e6;
       "host_cases": watchdog_limit = 2.0e6;
       "late_itp": watchdog_limit = 3.5e6;
+      "itp_queue": watchdog_limit = 6.0e6;
       "reconfig": watchdog_limit = 1.5e6;
       "spi": watchdog_limit = 2.0e6;
       default: watchdog_limit = 1.0e6;
@@ -3190,6 +3314,15 @@ module isb_tb;
     if (test_name == "late_itp") begin
       test_known = 1;
       test_late_itp();
+      ->test_end;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "itp_queue") begin
+      test_known = 1;
+      test_itp_queue();
       ->test_end;
     end
   end

@@ -70,7 +70,17 @@ set_false_path -to $forwarded_outputs
 # repair could not size up a single gate. Legalizing the tree moved cells up to 470 um,
 # which left weak gates on long wires, so slew and load are repaired first.
 set ::env(MATCH_CELL_FOOTPRINT) 0
+
+# Slew and load are repaired with margin below sign-off's limits (2.5 ns and 300 fF at
+# the slow corner). With the Liberty's own limits, the register read mux's address
+# decode kept two 400 fF nets with 2.6 ns of slew, which cost about 4 ns of setup once
+# routed. Set in the SDC, these limits crashed timing-driven global placement
+# (Rebuffer::fullyRebuffer), so they hold for this repair alone.
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.2 [current_design]
 repair_design_helper
+set_max_transition 10.0 [current_design]
+set_max_capacitance 10.0 [current_design]
 
 # Setup is repaired with 0.3 ns to spare, since global-route parasitics read it worse
 # and repair there is slow. The hold margin comes from HOLD_SLACK_MARGIN.

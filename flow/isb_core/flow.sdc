@@ -8,10 +8,3 @@ unset_case_analysis [get_ports scan_en]
 # scan enable, 0 to 20% of core_clk at the pins, carried through its pad
 set_input_delay -clock core_clk -max 2.89 [get_ports scan_en]
 set_input_delay -clock core_clk -min -0.02 [get_ports scan_en]
-
-# The flow repairs slew and load with margin below sign-off's limits (2.5 ns and
-# 300 fF at the slow corner). With the Liberty's own limits, placement left the
-# register read mux's address decode on two 400 fF nets with 2.6 ns of slew, which cost
-# about 4 ns of the slow corner's setup once routed.
-set_max_transition 1.0 [current_design]
-set_max_capacitance 0.2 [current_design]
