@@ -40,7 +40,7 @@ proc htx_spread {pins} {
     return [list [lindex $latencies 0] [lindex $latencies end]]
 }
 
-proc balance_htx_clocks {{step 0.07} {rounds 4}} {
+proc balance_htx_clocks {{step 0.07} {rounds 10}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pins [htx_ddr_clock_pins]
