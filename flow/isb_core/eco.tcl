@@ -89,9 +89,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # router has run (EST-0027: wire load models). Hold repair put a 0.7 ns delay cell on
 # the register read mux, a path that sign-off then missed by 0.774 ns while the ECO's
 # own extraction, whose wires carry about 10% less capacitance than sign-off's slow
-# corner, read +0.008 ns. Both repairs keep 0.3 ns of setup, as after the tree.
+# corner, read +0.008 ns. Both repairs keep 0.3 ns of setup, as after the tree, and
+# slew and load are repaired with the tree's margins (cts.tcl).
 set ::env(MATCH_CELL_FOOTPRINT) 0
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.2 [current_design]
 repair_design -verbose
+set_max_transition 10.0 [current_design]
+set_max_capacitance 10.0 [current_design]
 repair_timing -setup -setup_margin 0.3 -verbose
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -verbose
 detailed_placement
