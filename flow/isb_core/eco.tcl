@@ -32,6 +32,7 @@ report_corner_slack "routed, forwarded outputs aside"
 
 # cells before the repair
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 proc cell_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -68,7 +69,19 @@ foreach iterm [$test_net getITerms] {
 }
 set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 for {set chain 0} {$chain < 4} {incr chain} {
-    set port_buffer [driver_of [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer [driver_of $port_net]
+
+    # A gate put in at stitching drives the port itself, since buffer_ports leaves an
+    # output that is constant in functional mode alone, so it gets its port buffer here.
+    if {[string match sg13g2_and2_* [[$port_buffer getMaster] getName]]} {
+        lassign [$port_buffer getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$port_net getName]] \
+            -buffer_name scan_out_buffer_$chain -net_name scan_out_buffer_${chain}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        puts "eco: scan_out\[$chain\] buffered after its test_mode gate"
+        continue
+    }
     set input [$port_buffer findITerm A]
     set source [driver_of [$input getNet]]
     if {[string match sg13g2_and2_* [[$source getMaster] getName]]} continue
