@@ -19,12 +19,15 @@ CHIP_SCRIPT = RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) CHIP_FLOW_
 CHIP_FLOORPLAN_INPUTS = $(CHIP_RESULTS)/1_2_yosys.v $(CORE_VIEWS)/isb_core.lef \
   $(addprefix flow/isb_chip/,config.mk func.sdc outline.tcl pad_plan.tcl pads.tcl core_macro.tcl pdn.tcl diode_rows.tcl)
 
+# The flow would synthesize again whenever isb_core's views are newer than the netlist,
+# and with them its front end takes the view's cell for isb_core's RTL (no parameter
+# AW), so the synthesized netlist is held as it is.
 isb_chip-floorplan: isb_chip-synth isb_core-views
 	scripts/stage.sh isb_chip-floorplan "$(CHIP_FLOORPLAN_INPUTS)" \
 	  bash -c "CORE_LEF=$(CORE_VIEWS)/isb_core.lef OUTLINE_MK=$(CHIP_WORK)/outline.mk \
 	    openroad -no_init -no_splash -exit flow/isb_chip/outline.tcl && \
 	    $(CHIP_ORFS) CORE_VIEWS=$(CORE_VIEWS) clean_floorplan && \
-	    $(CHIP_ORFS) CORE_VIEWS=$(CORE_VIEWS) floorplan"
+	    $(CHIP_ORFS) CORE_VIEWS=$(CORE_VIEWS) -o $(CHIP_RESULTS)/1_1_yosys_canonicalize.rtlil floorplan"
 
 isb_chip-place: isb_chip-floorplan
 	scripts/stage.sh isb_chip-place "build/stamps/isb_chip-floorplan flow/isb_chip/place.tcl" \
