@@ -134,7 +134,7 @@ then driven low.
 While the chains shift (``test_mode`` and ``scan_en`` at 1), every register is
 clocked from ``core_clk`` and the tester holds ``rst_n`` high, ``spi_cs_n`` low
 and ``lrx_data``, ``lrx_ctl``, ``hevt`` and ``spi_mosi`` low. Only ``scan_in``
-carries data, timed against ``core_clk`` like the functional inputs.
+carries data, timed against ``core_clk``.
 
 Pin timing
 ----------
