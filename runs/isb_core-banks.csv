@@ -1,9 +1,9 @@
 bank,request_nets,request_length_um,request_setup_ns,request_hold_ns,return_nets,return_length_um,return_setup_ns,return_hold_ns
-0,296,9925,8.577,0.174,67,3209,1.367,2.939
-1,158,7369,8.529,0.152,69,3855,1.251,2.910
-2,302,10618,8.331,0.236,70,3784,1.173,2.920
-3,172,12073,8.180,0.127,75,12440,1.157,2.881
-4,202,9709,7.698,0.093,66,3121,1.158,2.948
-5,191,14991,9.126,0.106,70,12608,0.952,2.914
-6,160,9193,7.705,0.104,67,2571,1.396,2.944
-7,151,11098,9.055,0.113,68,8079,1.263,2.873
+0,236,12992,8.189,0.204,66,3162,1.382,2.955
+1,222,10252,9.226,0.103,72,8927,1.183,2.958
+2,166,13826,8.014,0.097,68,3688,1.312,2.940
+3,160,14136,9.100,0.085,82,18487,1.140,2.942
+4,158,9962,8.855,0.119,67,3834,1.246,2.944
+5,237,16159,8.703,0.118,80,15428,0.864,2.908
+6,159,10673,8.856,0.112,67,3148,1.371,2.950
+7,158,10374,8.935,0.145,68,7340,1.318,2.907
