@@ -90,9 +90,10 @@ signoff-chip: isb_chip-gds
 scan-sim: isb_core-final
 	tests/scan/run.sh $(CORE_RESULTS)/6_final.odb build/scan/final
 
+# The project's checks run one by one, so that a failing one leaves the others' figures.
 signoff:
 	scripts/run_checks.sh isb_core-views signoff-core isb_chip-gds signoff-chip \
-	  scan-sim project-checks project-checks-bad
+	  scan-sim flat-timing bank-report utilization ir-levels project-checks-bad
 
 # Hand-off views: each level's GDS, netlist, SPEF and SDC, and isb_core's LEF and
 # Liberty for every corner
