@@ -170,9 +170,9 @@ the RTL is fixed.
 `make signoff` rebuilds both levels from the sources (synthesis, floorplan,
 placement, tree, routes, ECO, final, GDS, views, the chip) and runs `signoff`
 on both, the scan simulation of the final netlist and the project's own
-checks (`make project-checks`: flat timing at both corners and modes, the
-per-bank report, utilization and the IR split, with `project-checks-bad` for
-their failing cases). In the second pass the route stages of `isb_core`
+checks one by one (flat timing at both corners and modes, the per-bank
+report, utilization and the IR split, and `project-checks-bad` for their
+failing cases). In the second pass the route stages of `isb_core`
 took about 15 min (global) and 18 min (detailed), the ECO stage with its antenna
 rounds 30 min, and the sign-off of `isb_core` 36 min, most of it in the
 kit's well rules. `make views` gathers the hand-off views in build/views.
