@@ -2734,11 +2734,11 @@ module isb_tb;
     end
   endtask
 
-  task automatic test_late_itp();
-    real low;
-    real high;
+  // Locks the timer on four ITPs from a fresh grid and gives the range of the
+  // boundary phase that it then holds.
+  task automatic lock_timer(input logic [15:0] count_offset, output real low, output real high);
     start_grid();
-    host_count_base = (model.count + 16'h0345) & 16'h3FFF;
+    host_count_base = (model.count + count_offset) & 16'h3FFF;
     for (int k = 0; k < 4; k++) begin
       send_itp(k, 1000.0 * random_range(3, 100));
       if (k == 0) begin
@@ -2753,6 +2753,12 @@ module isb_tb;
       low = (phase_offsets[i] < low) ? phase_offsets[i] : low;
       high = (phase_offsets[i] > high) ? phase_offsets[i] : high;
     end
+  endtask
+
+  task automatic test_late_itp();
+    real low;
+    real high;
+    lock_timer(16'h0345, low, high);
     check_phase("before the late ITP");
     reg_check(REG_STATUS, "STATUS before the late ITP");
 
@@ -2865,22 +2871,7 @@ module isb_tb;
     context_setup(EMPTY_EP, 8192, 512, 0, 1);
 
     // lock
-    start_grid();
-    host_count_base = (model.count + 16'h0567) & 16'h3FFF;
-    for (int k = 0; k < 4; k++) begin
-      send_itp(k, 1000.0 * random_range(3, 100));
-      if (k == 0) begin
-        phase_check_on = 1;
-        phase_offsets.delete();
-      end
-    end
-    wait_until(grid_boundary(4) + 20000.0);
-    low = 1.0e9;
-    high = -1.0e9;
-    foreach (phase_offsets[i]) begin
-      low = (phase_offsets[i] < low) ? phase_offsets[i] : low;
-      high = (phase_offsets[i] > high) ? phase_offsets[i] : high;
-    end
+    lock_timer(16'h0567, low, high);
     check_phase("before the queued ITPs");
     reg_check(REG_STATUS, "STATUS before the queued ITPs");
 
