@@ -104,6 +104,10 @@ views: isb_core-views isb_chip-gds
 	  $(CORE_VIEWS_DIR)/isb_core_fast.lib $(VIEWS)/
 	for stem in gds v spef sdc; do \
 	  cp $(CORE_RESULTS)/6_final.$$stem $(VIEWS)/isb_core.$$stem || exit 1; \
+	done
+	for stem in gds v spef; do \
 	  cp $(CHIP_RESULTS)/6_final.$$stem $(VIEWS)/isb_chip.$$stem || exit 1; \
 	done
+	cp flow/isb_chip/func.sdc $(VIEWS)/isb_chip.sdc
+	cp flow/isb_chip/shift.sdc $(VIEWS)/isb_chip_shift.sdc
 	ls -l $(VIEWS)
