@@ -95,16 +95,18 @@ signoff:
 	scripts/run_checks.sh isb_core-views signoff-core isb_chip-gds signoff-chip \
 	  scan-sim flat-timing bank-report utilization ir-levels project-checks-bad
 
-# Hand-off views: each level's GDS, netlist, SPEF and SDC, and isb_core's LEF and
-# Liberty for every corner
+# Hand-off views: each level's GDS, netlist and SPEF, its constraints of both modes,
+# and isb_core's LEF and Liberty for every corner
 VIEWS = build/views
 views: isb_core-views isb_chip-gds
 	mkdir -p $(VIEWS)
 	cp $(CORE_VIEWS_DIR)/isb_core.lef $(CORE_VIEWS_DIR)/isb_core_slow.lib $(CORE_VIEWS_DIR)/isb_core_typ.lib \
 	  $(CORE_VIEWS_DIR)/isb_core_fast.lib $(VIEWS)/
-	for stem in gds v spef sdc; do \
+	for stem in gds v spef; do \
 	  cp $(CORE_RESULTS)/6_final.$$stem $(VIEWS)/isb_core.$$stem || exit 1; \
 	done
+	cp flow/isb_core/func.sdc $(VIEWS)/isb_core.sdc
+	cp flow/isb_core/shift.sdc $(VIEWS)/isb_core_shift.sdc
 	for stem in gds v spef; do \
 	  cp $(CHIP_RESULTS)/6_final.$$stem $(VIEWS)/isb_chip.$$stem || exit 1; \
 	done
