@@ -80,7 +80,8 @@ CI; the four-state simulation; scan stitching and the scan shift simulation;
 repair, fill and GDS, and its views (LEF with antenna areas, Liberty for each
 corner written one corner a session); `isb_chip` with the real partition to
 GDS with seal ring and fill; the project's own scripts (flat timing, bank
-report, utilization, IR split); `make signoff` from a clean checkout.
+report, utilization, IR split); `make signoff` from a clean checkout and
+`make views` after it.
 
 Open, each a row in signoff/pending: setup on the register read mux, hold of
 the SPI shift register's scan path at typical and fast, the htx window at the
@@ -175,7 +176,9 @@ report, utilization and the IR split, and `project-checks-bad` for their
 failing cases). In the second pass the route stages of `isb_core`
 took about 15 min (global) and 18 min (detailed), the ECO stage with its antenna
 rounds 30 min, and the sign-off of `isb_core` 36 min, most of it in the
-kit's well rules. `make views` gathers the hand-off views in build/views.
+kit's well rules. `make views` gathers the hand-off views in build/views: each level's GDS,
+netlist, SPEF and its func and shift SDCs, and `isb_core`'s LEF and Liberty
+for the slow, typical and fast corners.
 Flow stages rerun only when the content of their inputs changes
 (scripts/stage.sh), so build/ can be kept between checkouts.
 
