@@ -12,3 +12,4 @@ isb_core-eco-fix-1,b5dd001 (ECO) with 2de8f9a and 39e1213 (sign-off configuratio
 isb_core-route-4,524369b,6_final,-3.56,-73.3,-0.155,0,,4820155,second pass from a clean checkout (make signoff); GRT overflow 0 (15.97%); DRT 0; antenna 0; ECO made the read mux worse (-1.06 to -3.56 ns at sign-off)
 isb_core-signoff-2,524369b,signoff,-3.560,-73.34,-3.250,,0,893685,second pass from a clean checkout; DRC 0 (main rules); routing 0; antenna 0; LVS pass; setup worse on the read mux; run judged the first pass's pending rows
 isb_chip-signoff-2,524369b,signoff,-6.933,,0.438,,not judged,,second pass; 25 passed; DRC stopped (memory, time); htx at the chip pins by flat timing: rise hold -0.384 fall setup -0.147 ns at slow
+isb_chip-route-2,524369b,6_final,,,,,,,pad ring around isb_core-route-4; DRT 0 violations; antenna 0; picture runs/isb_chip-route-2.png; record in runs/isb_chip-signoff-2.rst
