@@ -127,16 +127,22 @@ isb_core-route: isb_core-grt
 	  bash -c "$(CORE_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 # Timing ECO on the routed database (eco.tcl), with sign-off's own parasitics of the
-# routed database: the final stages run once to give sign-off a database to extract.
-# The ECO's result becomes 5_route.odb, which the final stages read again, so each ECO
-# run starts from the routed database before any ECO (5_3_fillcell.odb).
+# routed database: the final stages run once to give sign-off a database to extract
+# (a stage of its own, kept while the routed database is unchanged). The ECO's result
+# becomes 5_route.odb, which the final stages read again, so each ECO run starts from
+# the routed database before any ECO (5_3_fillcell.odb). The ECO fails after two hours
+# instead of running on (the fourth pass's incremental route ran 83 minutes unfinished).
 ECO_PARASITICS = build/signoff/eco-parasitics
-isb_core-eco: isb_core-route
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-route flow/isb_core/eco.tcl flow/isb_core/drt_antennas.tcl flow/isb_core/corner_slack.tcl" \
-	  bash -c "set -e; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
-	    cp $(CORE_RESULTS)/5_3_fillcell.odb $(CORE_RESULTS)/5_route.odb; $(CORE_ORFS) do-finish; \
-	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS); \
-	    $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
+.PHONY: isb_core-eco-parasitics
+isb_core-eco-parasitics: isb_core-route
+	scripts/stage.sh isb_core-eco-parasitics "build/stamps/isb_core-route signoff/isb_core.toml" \
+	  bash -c "set -e; cp $(CORE_RESULTS)/5_3_fillcell.odb $(CORE_RESULTS)/5_route.odb; $(CORE_ORFS) do-finish; \
+	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS)"
+
+isb_core-eco: isb_core-eco-parasitics
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/corner_slack.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	    test -f $(CORE_RESULTS)/5_4_eco.odb; cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
 

@@ -67,28 +67,57 @@ proc fanout_violations {limit} {
     return $count
 }
 
-# Legalization moves cells without telling the resizer. A register that it moves has
-# its clock net routed again, so that net is estimated anew. Data nets keep what was
-# read, since the moves are short and the placement estimate reads long nets far too
-# slow (4.1 ns of slew on the test_mode net, routed 2.5 ns at most).
+# Legalization moves only the cells that the ECO added or resized: every other cell
+# that stood before the repair is locked around it (unchanged cells moved by the
+# legalizer dirtied 13,500 nets in the fourth pass, 104,967 um of displacement after
+# slew repair alone, and their incremental route did not end). The cells it moves and
+# how far are counted. A register that it moves has its clock net routed again, so that
+# net is estimated anew. Data nets keep what was read, since the moves are short and the
+# placement estimate reads long nets far too slow (4.1 ns of slew on the test_mode net,
+# routed 2.5 ns at most).
 proc legalize {} {
     set block [ord::get_db_block]
     set placed {}
+    set locked {}
     foreach inst [$block getInsts] {
         dict set placed $inst [$inst getLocation]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_before $name]
+            && [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
     # the closed middle of the central gap takes no cell (macros.tcl)
     detailed_placement -max_displacement {1000 1000}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     set nets {}
+    set moved 0
+    set far 0
+    set farthest 0.0
+    set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential] || ![dict exists $placed $inst]
-            || [dict get $placed $inst] eq [$inst getLocation]} continue
+        if {![dict exists $placed $inst]} continue
+        lassign [dict get $placed $inst] x0 y0
+        lassign [$inst getLocation] x1 y1
+        if {$x0 == $x1 && $y0 == $y1} continue
+        incr moved
+        set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+        if {$distance > 50.0} {
+            incr far
+        }
+        set farthest [expr {max($farthest, $distance)}]
+        if {![[$inst getMaster] isSequential]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
                 dict set nets [[$iterm getNet] getName] 1
             }
         }
     }
+    puts [format "eco: legalization moved %d cells (%d locked), %d of them over 50 um, farthest %.1f um" \
+        $moved [llength $locked] $far $farthest]
     foreach name [dict keys $nets] {
         est::estimate_parasitic_net [get_nets $name]
     }
@@ -138,6 +167,8 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
+# legalize reads it; ORFS may source this script inside a procedure
+set ::eco_before $before
 
 # The tree's buffers, inverters and gates stay where they are, so that legalization
 # leaves the routed clock nets alone. Clock nets that the legalizer had rerouted moved
@@ -370,13 +401,75 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched] nets to route again, $diagonal of them for a diagonal joint"
-global_route -end_incremental
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# With overflow left after the dirty nets, the incremental router would destroy the
+# wires of every net through each congested cell and route them again, up to 31
+# rounds (the fourth pass ran 83 minutes so). The overflow is left to detailed routing
+# instead, and reported here.
+global_route -end_incremental -allow_congestion -verbose
+# The last fill of the block goes in here, before the router, so it takes decap cells
+# first: their Activ brings isb_core's device density up to the kit's 25% in every
+# window (AFil.g2 read 23.2 to 24.6% in three windows of the chip with plain fill
+# cells, runs/isb_chip-drc-3.rst), and the router sees their Metal1.
+set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-source $::env(CORE_FLOW_DIR)/drt_antennas.tcl
+# Antenna rounds as after detailed routing (drt_antennas.tcl), with the same fill. The
+# global router saves the diode nets' guides marked congested, since the incremental
+# route left overflow to the detailed router, and the detailed router then refuses to
+# start (DRT-0352), so those guides are written again unmarked.
+proc unmark_congested_guides {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set guides [$net getGuides]
+        set congested 0
+        foreach guide $guides {
+            if {[$guide isCongested]} {
+                set congested 1
+                break
+            }
+        }
+        if {!$congested} continue
+        set boxes {}
+        foreach guide $guides {
+            lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                [$guide isConnectedToTerm] [$guide isJumper]]
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $boxes {
+            lassign $entry layer via_layer box connected jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $guide setIsConnectedToTerm $connected
+            $guide setIsJumper $jumper
+        }
+        incr count
+    }
+    puts "eco: guides of $count nets marked congested written again unmarked"
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    puts "eco: antennas after detailed routing, round $round: $violations nets"
+    if {$violations == 0} {
+        break
+    }
+    remove_fillers
+    repair_antennas
+    filler_placement $fill_masters
+    global_connect
+    check_placement -verbose
+    unmark_congested_guides
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt \
+        -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        incr decaps
+    }
+}
+puts "eco: $decaps decap cells in the fill"
 
 # The database is written before extraction. Extraction orders every net's wire anew
 # into paths with turns, which drops the router's minimum-area patches (40,830 M2.d to
