@@ -80,7 +80,7 @@ reason = "FIFO words, read only below a write pointer that has passed the read s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_hevt_rx.itp_hold"]
+from = ["u_hevt_rx.itp_data"]
 reason = "the ITP holding register, loaded on hclk with its request toggle and held for at least 16 hclk cycles and until the acknowledge. The scheduler takes it only in the cycle in which the toggle has passed its synchronizer."
 
 [[crossing]]

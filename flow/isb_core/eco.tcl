@@ -69,12 +69,12 @@ proc fanout_violations {limit} {
 
 # Legalization moves only the cells that the ECO added or resized: every other cell
 # that stood before the repair is locked around it (unchanged cells moved by the
-# legalizer dirtied 13,500 nets in the fourth pass, 104,967 um of displacement after
-# slew repair alone, and their incremental route did not end). The cells it moves and
-# how far are counted. A register that it moves has its clock net routed again, so that
-# net is estimated anew. Data nets keep what was read, since the moves are short and the
-# placement estimate reads long nets far too slow (4.1 ns of slew on the test_mode net,
-# routed 2.5 ns at most).
+# legalizer dirtied 13,500 nets in the fourth pass, and their incremental route did
+# not end). The cells it moves and how far are counted, and every net on a moved cell
+# is estimated again from where the cell now stands. Slew repair puts buffers over the
+# SRAMs and in the blocked gap, and legalization moved 450 of them over 50 um (675 um
+# at most); left with the estimate from before, those nets routed up to 0.94 pF and
+# setup went from +0.248 ns by estimate to -3.046 ns routed (runs/isb_core-eco-3.rst).
 proc legalize {} {
     set block [ord::get_db_block]
     set placed {}
@@ -109,10 +109,10 @@ proc legalize {} {
             incr far
         }
         set farthest [expr {max($farthest, $distance)}]
-        if {![[$inst getMaster] isSequential]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-                dict set nets [[$iterm getNet] getName] 1
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
             }
         }
     }
@@ -121,7 +121,7 @@ proc legalize {} {
     foreach name [dict keys $nets] {
         est::estimate_parasitic_net [get_nets $name]
     }
-    puts "eco: [dict size $nets] clock nets of moved registers estimated again"
+    puts "eco: [dict size $nets] nets of moved cells estimated again"
 }
 
 proc report_step {step} {
@@ -413,6 +413,24 @@ global_route -end_incremental -allow_congestion -verbose
 set fill_masters {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_masters
 global_connect
+
+# global_connect skips dont_touch cells, which left the htx spine and the DDR cells'
+# 176 supply pins on no net (grid check of isb_core-signoff-3)
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supplies $type] && [$iterm getNet] eq "NULL"} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect [dict get $supplies $type]
+            $inst setDoNotTouch $kept
+            incr tied
+        }
+    }
+}
+puts "eco: $tied supply pins of dont_touch cells connected"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna rounds as after detailed routing (drt_antennas.tcl), with the same fill. The
