@@ -16,3 +16,6 @@ isb_chip-route-2,524369b,6_final,,,,,,,pad ring around isb_core-route-4; DRT 0 v
 isb_core-grt-3,696ea51,5_1_grt,-1.656,-32.49,-0.224,9471,,,third pass (RTL 2e98635): tree with gate buffers and htx spine; global route congested (HPWL +11% after a single placement reweight); stopped
 isb_core-grt-4,45b7c0e,5_1_grt,-3.829,-467.62,-0.207,0,,,current RTL (2e98635): closed middle of the central gap as a hard blockage; virtual placement reweights; no repair at global route; overflow 9471 to 0 (18.88%)
 isb_core-route-5,45b7c0e,5_4_eco (stopped),0.252,0.00,0.100,0,,,DRT 0 violations and 0 antenna nets; ECO repair on sign-off parasitics from -2.473/-0.233 ns to +0.252/+0.100 ns (own estimates); incremental global route of 13500 nets stopped after 83 min
+isb_core-eco-3,8c6094b,5_4_eco,-3.046,-80.41,-0.039,49,0,,ECO to the end: 8145 nets rerouted (incremental route overflow 49 left to DRT); DRT 0 violations; 257 antenna diodes in two rounds; 265594 decap cells in the fill; figures by the ECO's own extraction with both corners loaded
+isb_core-signoff-3,8c6094b,signoff,-3.046,-80.45,-0.077,,0,931065,SIGNOFF FAIL: crossings (entry renamed in 7c5a29b passes) grid ir slack clocks goals; open electrical record; hold met in both modes at every corner but the htx window; DRC and LVS pass
+isb_chip-signoff-3,8c6094b,signoff,-3.777,,-0.074,,,,SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.069/-0.074 ns at slow; shift spi_miso -3.777 ns

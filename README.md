@@ -10,33 +10,35 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-route-5.png)
+![isb_core routed](runs/isb_core-eco-3.png)
 
-*isb_core on the current RTL after detailed routing, before the timing ECO
-(run isb_core-route-5, commit 45b7c0e): two columns of four banks with the
-channels between their pin edges, logic in the west and east columns, the
-middle of the central gap blocked (hatched), the keep-out at the southeast
-corner. The chip of the second pass is in runs/isb_chip-route-2.png.*
+*isb_core on the current RTL after the timing ECO (run isb_core-eco-3,
+commit 8c6094b): two columns of four banks with the channels between their
+pin edges, logic in the west and east columns, the middle of the central gap
+blocked (hatched), the keep-out at the southeast corner, and the fill of
+decap cells around the logic. The chip of the second pass is in
+runs/isb_chip-route-2.png.*
 
-The design is **not signed off**. It has been taken to GDS twice. The first
-pass (runs isb_core-route-3, isb_core-signoff-1 and isb_chip-signoff-1) is the
-one whose figures runs/signoff.csv holds. The second pass ran `make signoff`
-in a fresh clone at commit 524369b (runs isb_core-route-4, isb_core-signoff-2
-and isb_chip-signoff-2). Its failures led to the revision of the specification
-(the plan's section on the revision after the first full pass, reviewed in
-doc/design_review.rst rows 20 to 32) and to the RTL, flow and test changes
-since. The third pass, on the current RTL, stopped at global route with
-congestion (isb_core-grt-3); its cause, repair and tree buffers in the part
-of the central gap that the middle banks close off, is found and removed
-(isb_core-grt-4, commit 45b7c0e: overflow 9,471 to 0). The fourth pass then
-routed the current design with no violation and no antenna net, and the
-ECO's repair on sign-off's parasitics took setup at slow from -2.473 to
-+0.252 ns and hold at fast from -0.233 to +0.100 ns by its own estimates,
-but its incremental global route of the 13,500 changed nets did not converge
-in 83 minutes and was stopped (isb_core-route-5), so neither level has been
-signed off on the current RTL. What still fails, or
-has not yet been run on the current design, stands in signoff/pending, a row
-each with its figure and the run that gave it.
+The design is **not signed off**. The current RTL has now been taken through
+sign-off once, and it fails. The first pass (runs isb_core-route-3,
+isb_core-signoff-1 and isb_chip-signoff-1) is the one whose figures
+runs/signoff.csv holds. The second pass ran `make signoff` in a fresh clone
+at commit 524369b (isb_core-signoff-2, isb_chip-signoff-2), and its failures
+led to the revision of the specification (the plan's section on the revision
+after the first full pass, reviewed in doc/design_review.rst rows 20 to 32)
+and to the RTL, flow and test changes since. On the current RTL, global route
+was cleared of congestion (isb_core-grt-4), the block routed clean
+(isb_core-route-5), and the ECO now routes to the end (isb_core-eco-3). Its
+repair judged some repeater nets where slew repair had put the buffers, not
+where legalization moved them, so setup at slow came out at -3.046 ns.
+`isb_core` then failed sign-off on setup, the supply pins of the htx spine,
+IR (from the same pins), the htx window and the shift-mode outputs
+(isb_core-signoff-3), and passed hold in both modes at every corner outside
+the htx window, the clock checks, DRC and LVS. The chip around it passed 26
+checks without DRC (isb_chip-signoff-3). The ECO, the crossing list and the
+supply pins are fixed in commit 7c5a29b, which has not yet been through a
+full run. What still fails stands in signoff/pending, a row each with its
+figure and the run that gave it.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
 the second pass's reports and failing tests gave reasons for: the register
@@ -54,24 +56,24 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload in `make test` (local CI run of 45b7c0e) |
+| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-3 (8c6094b) and local CI of 7c5a29b |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,661 logic cells (41,617 with buffers and ties) in the second pass; 41,762 with buffers and ties on 2e98635 | isb_core-signoff-2; synthesis of isb_core-grt-4 |
-| core utilization | 53% | 53.0% synthesized, 56.4% routed | isb_core-signoff-2 |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines (1,022 of 1,024), 99.8% of branches (504 of 505) | `make cov-core cov-chip`, local CI run of 45b7c0e |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 19 of 20 / 29 of 30 and 18 of 20 | `make bench-core bench-chip`, local CI run of 45b7c0e |
-| setup, func, slow, sign-off parasitics | no violation | not signed off on 2e98635: routed -2.473 ns, after the ECO's repair +0.252 ns by its own estimate (its route stopped); second pass -3.56 ns, the fixed ECO on that database +0.49 ns | isb_core-route-5 (45b7c0e), isb_core-signoff-2, isb_core-eco-2 |
-| hold, func | no violation | not signed off on 2e98635: routed -0.233 ns at fast, +0.100 ns after the ECO's repair by its own estimate; second pass -0.155 ns | same |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | matched spine, routed trial: -0.054 ns setup, -0.044 ns hold at slow, met at typical and fast (second pass -0.151 / -0.393 ns) | isb_core-htx-spine |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | through isb_core's timing model: -0.161 ns setup, -0.410 ns hold at slow on second-pass views, flat timing within 43 ps | isb_chip-model-1 |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout 8 at most; worst clock pin slew 0.117 ns at typical (placement parasitics) | isb_core-cts-gates |
-| static IR drop | 2% in isb_core, 1% from pads | second pass: isb_core 0.768%, from the pads 0.534% (VDD), 0.410% (VSS) | isb_core-signoff-2, isb_chip-signoff-2 |
-| DRC | clean | isb_core: no marker under the kit's main rules (second pass); isb_chip: not judged (memory); the kit's density deck on the new fill 3 markers (145 before) | isb_core-signoff-2, isb_chip-drc-3 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net (second pass); isb_chip: LVS waits for isb_core | isb_core-signoff-2 |
-| scan chains | four, balanced, every chain shifts | 4 chains; the shift simulation with delays (SDF from sign-off's parasitics) passes three chains of the second pass's final netlist and fails chain 3 at a real hold race (u_spi_slave.shift_out[10]) | isb_core-scan-sdf |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`), second pass | flat timing on the second-pass runs |
+| cells of `isb_core` | about 31,000 | 31,759 logic cells (41,754 with buffers and ties), 50,475 placed | isb_core-signoff-3 |
+| core utilization | 53% | 52.98% synthesized (`make utilization`), 56.8% placed after the ECO | isb_core-signoff-3 |
+| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-3, isb_chip-signoff-3 |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 19 of 20 (93.3%, 95%) / 29 of 30 and 18 of 20 | isb_core-signoff-3; `make bench-chip` in the local CI of 45b7c0e |
+| setup, func, slow, sign-off parasitics | no violation | -3.046 ns over 114 endpoints (the ECO's repeater nets); typical +0.058 ns, fast +0.110 ns | isb_core-signoff-3 (8c6094b) |
+| hold, both modes | no violation | met at every corner outside the htx window (func fast +0.019 ns, shift fast +0.019 ns) | isb_core-signoff-3 |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.015 ns setup, -0.077 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-3, isb_core-htx-structures |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.069 ns setup, -0.074 ns hold at slow through the timing model; flat timing -0.011 / -0.041 ns; met at fast | isb_chip-signoff-3, `make flat-timing` |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | the clock checks pass; clock pin slew 86.9 ps | isb_core-signoff-3 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core: not computed (88 spine cells' supply pins on no net); second pass 0.768%; chip 0.0% with isb_core's current from Liberty only | isb_core-signoff-3, isb_chip-signoff-3 |
+| DRC | clean | isb_core: no marker under the kit's main rules, with decap fill; isb_chip: not run this pass | isb_core-signoff-3 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS waits for isb_core | isb_core-signoff-3, isb_chip-signoff-3 |
+| scan chains | four, balanced, every chain shifts | 4 chains; the trace of the final netlist stops at chain 3, where the tree's clone of the SPI clock mux splits the SPI shift register's clock; second pass: three of four chains shift with delays | `make scan-sim` on isb_core-eco-3, isb_core-scan-sdf |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) | isb_core-signoff-3 and isb_chip-signoff-3 |
 
 Figures marked as runs name the record under runs/.
 
@@ -81,21 +83,24 @@ Closed: the specification and its review; the Murphi models (`make model`);
 the RTL, frozen at 2e98635; unit testbenches (the request queue at NUM_EP 4,
 6 and 12 among them, with a narrow copy that must fail); the chip testbench
 with its reference model, twelve runs at both levels with coverage and
-mutants in CI; the four-state simulation; scan stitching and the scan shift
-simulation with delays; the timing model of `isb_core` with its forwarded
-clocks and shift arcs; the tree stage (gate buffers, fanout 8, matched htx
-spine); the ECO with parasitics on every changed net; the chip's square die
-and its fill as cell arrays; global and detailed routing of the current
-design without overflow or violation (isb_core-grt-4, isb_core-route-5).
+mutants in CI; the four-state simulation; scan stitching; the timing model of
+`isb_core` with its forwarded clocks and shift arcs; the tree stage (gate
+buffers, fanout 8, matched htx spine); global and detailed routing of the
+current design without overflow or violation; the ECO through its route
+(isb_core-eco-3); hold, the clock checks, DRC and LVS of `isb_core` at
+sign-off (isb_core-signoff-3); the chip's square die and its fill as cell
+arrays.
 
-Open, each a row in signoff/pending: a sign-off of the current design at
-both levels (setup, hold, electrical, clocks, record); the htx window at the
-partition's and the chip's pins (the sg13g2_xor2_1's rise against fall delay
-takes 0.20 of the 0.25 ns, one structure of up to three tried); shift-mode
-output timing; the chip's DRC (memory) and the density rule AFil.g2 inside
-`isb_core`; the chip's LVS and levels, which wait for `isb_core`; the final
-netlist's scan simulation; unit placement by regions, which this placer does
-not hold.
+Open, each a row in signoff/pending: setup at slow and the slew and load
+misses that the ECO's repeater nets leave (the ECO is fixed in 7c5a29b, not
+yet rerun); the supply pins of the htx spine and, from them, IR; the die
+area, 0.03% over the frozen outline; the htx window at the partition's and
+the chip's pins (three structures tried, the best -0.045 ns at slow by
+estimate); the shift-mode outputs, which the tree's delay chain ahead of the
+SPI test-clock mux puts 2.8 ns late; the chip's DRC, LVS and levels; the
+final netlist's scan trace, which the tree's clone of the SPI clock mux
+breaks; flat timing and the IR split, which follow those; unit placement by
+regions, which this placer does not hold.
 
 Known weaknesses:
 
@@ -107,17 +112,21 @@ Known weaknesses:
   line 74), neither provokable at the pins at 20 MHz, and `itp_valid`
   inverted in the scheduler's capture (scheduler.v line 134), which the
   stable holding register hides.
-- The ECO's incremental global route on the current design did not
-  converge (isb_core-route-5); its cause is not yet found.
+- The ECO's repair works on placement estimates, which read nets that must
+  route around the SRAM banks short; nets routed at up to 0.94 pF for 1.1 mm
+  of Manhattan distance (isb_core-eco-3).
+- The ECO's incremental route leaves its overflow (49 in isb_core-eco-3) to
+  the detailed router, and the antenna rounds rewrite the diode nets' guides
+  without their congestion mark.
 - Timing-driven placement that keeps its last repair stops on an STA
   assertion in Rebuffer::fullyRebuffer on this netlist, so every pass is
   virtual (runs/isb_core-grt-4.rst).
-- The htx window misses at slow by about 0.05 ns on the routed trial of the
-  spine; the rest is the XOR's rise and fall asymmetry, which the budget did
-  not count.
-- The scan shift simulation with delays shows a hold race on the SPI shift
-  register's falling-edge SCD pins in the second pass's netlist; the ECO's
-  hold repair covers those pins, not yet simulated again.
+- The htx window misses at slow by 0.08 ns on the routed design and by
+  0.045 ns with the best structure by estimate; what is left is the spine's
+  derate on the unshared branches and htx_clk's own fall-register Q net.
+- The scan shift simulation with delays showed a hold race on the SPI shift
+  register's falling-edge SCD pins in the second pass's netlist; the current
+  final netlist has not been simulated, since its trace stops first.
 - The chip's sign-off DRC reads `isb_core` flat (214 million shapes), and
   its extra decks need 8 to 10.5 GB each.
 - All shift-mode clock gates pass the clock only through SCE; capture
@@ -158,10 +167,10 @@ on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
 report, utilization and the IR split, and `project-checks-bad` for their
-failing cases). In the second pass the route stages of `isb_core`
-took about 15 min (global) and 18 min (detailed), the ECO stage with its antenna
-rounds 30 min, and the sign-off of `isb_core` 36 min, most of it in the
-kit's well rules. `make views` gathers the hand-off views in build/views: each level's GDS,
+failing cases). On the current design the route stages of `isb_core`
+took about 14 min (global, 4 threads) and 23 min (detailed, 8 threads), the
+ECO stage with its antenna rounds 47 min, and the sign-off of `isb_core`
+47 min, most of it in routing and DRC (isb_core-eco-3, isb_core-signoff-3). `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF and its func and shift SDCs, and `isb_core`'s LEF and Liberty
 for the slow, typical and fast corners.
 Flow stages rerun only when the content of their inputs changes
