@@ -32,6 +32,9 @@ own shift output row (isb_core-signoff-3). The constrained check now passes,
 since the scan outputs carry their budget. LVS and levels wait for isb_core
 to pass its own sign-off.
 
+The picture (isb_chip-signoff-3.png) shows the pads, the core ring, the
+TopMetal2 straps over isb_core and the seal ring.
+
 Not run
 -------
 
