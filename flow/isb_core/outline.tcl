@@ -26,9 +26,13 @@ set utilization 0.53
 set keepout 300.0
 set side [expr {sqrt(($sram_area + $logic_area) / $utilization + $keepout * $keepout)}]
 
-# width on the site grid, height on the row grid
-set core_width [expr {ceil($side / 0.48) * 0.48}]
-set core_height [expr {ceil($side / 3.78) * 3.78}]
+# The outline was fixed at RTL freeze from this rule (width on the site grid, height on
+# the row grid) and stays so: the RTL of 2e98635 gives a core 0.96 um wider, which
+# broke the specification's die area in isb_core-signoff-3.
+set core_width 2924.16
+set core_height 2925.72
+puts [format "outline: the rule gives a %.2f x %.2f um core, the frozen core is %.2f x %.2f um" \
+    [expr {ceil($side / 0.48) * 0.48}] [expr {ceil($side / 3.78) * 3.78}] $core_width $core_height]
 set margin_x 10.08
 set margin_y 11.34
 set die_width [expr {$core_width + 2 * $margin_x}]
