@@ -30,8 +30,8 @@ CORE_FLOORPLAN_INPUTS = $(addprefix flow/isb_core/,outline.tcl floorplan.tcl mac
   flow/isb_chip/pad_plan.tcl
 CORE_PLACE_INPUTS = $(addprefix flow/isb_core/,scan_chains.tcl place_checks.tcl io_cells.tcl legal_checks.tcl)
 CORE_CTS_INPUTS = $(addprefix flow/isb_core/,pre_cts.tcl gate_buffers.tcl htx_spine.tcl cts.tcl corner_slack.tcl)
-CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl
-CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl flow/isb_core/drt_antennas.tcl
+CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl flow/isb_core/dont_touch_nets.tcl
+CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl flow/isb_core/drt_antennas.tcl flow/isb_core/dont_touch_nets.tcl
 
 isb_core-synth: $(SRAM_LIBS)
 	scripts/stage.sh isb_core-synth "$(CORE_SYNTH_INPUTS)" \
@@ -50,7 +50,7 @@ isb_core-place: isb_core-floorplan
 
 isb_core-abstract: isb_core-place
 	mkdir -p $(CORE_WORK)/views
-	CORE_ODB=$(CORE_RESULTS)/3_place.odb CORE_LEF=$(CORE_WORK)/views/isb_core.lef \
+	CORE_ODB=$(CORE_RESULTS)/3_place.odb CORE_LEF=$(CORE_WORK)/views/isb_core.lef STDCELL_LEF=$(PLATFORM_LEFS)/sg13g2_stdcell.lef \
 	  openroad -no_init -no_splash -exit flow/isb_core/abstract.tcl
 
 check-floorplan: isb_core-place
@@ -140,7 +140,7 @@ isb_core-eco-parasitics: isb_core-route
 	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS)"
 
 isb_core-eco: isb_core-eco-parasitics
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/corner_slack.tcl" \
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
 	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \

@@ -45,6 +45,51 @@ foreach sram_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" 
     }
 }
 
+# The test-clock muxes were FIRM for the tree (pre_cts.tcl) and may move again.
+set test_clock_muxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_clk_rst.*_mux.u_mux [$inst getName]]} {
+        lappend test_clock_muxes $inst
+        $inst setPlacementStatus PLACED
+    }
+}
+if {[llength $test_clock_muxes] != 3} {
+    error "cts: [llength $test_clock_muxes] test-clock muxes found, 3 expected"
+}
+
+# The tree builder's latency balancing puts delay buffers on core_clk ahead of each
+# test-clock mux's A1 input (37 delaybuf cells, 4.1 ns at slow, ahead of the SPI mux in
+# isb_core-signoff-3), which made the test-clock trees 8.1 ns deep against core_clk's
+# 3.6 ns and put spi_miso 2.8 ns over its output budget in shift. That input is used in
+# shift only (test_mode is 0 in func), where the chains change trees through lockup
+# latches, so the chain of single-sink delay buffers on it is removed.
+set removed_delay 0
+foreach mux $test_clock_muxes {
+    set pin [$mux findITerm A1]
+    while 1 {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match delaybuf* [$driver getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        $pin disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $pin connect $upstream
+        incr removed_delay
+    }
+}
+puts "delay buffers removed ahead of the test-clock muxes: $removed_delay"
+
 # bc_clk leaves through the buf_1 that every port got, which the tree builder and
 # repair leave alone on a clock net. Its data ports have buf_8 drivers, as have all
 # htx ports (io_cells.tcl).

@@ -2,6 +2,8 @@
 #
 # The fill cells that went in before routing leave no room for diodes, so they come out
 # for each round and go back in before the nets are routed again. Two rounds at most.
+source $::env(CORE_FLOW_DIR)/dont_touch_nets.tcl
+release_dont_touch_nets "detailed route"
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     puts "antennas after detailed routing, round $round: $violations nets"
@@ -15,3 +17,4 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_antenna_$round.rpt \
         -droute_end_iter 64 -verbose 1
 }
+hold_dont_touch_nets "detailed route"

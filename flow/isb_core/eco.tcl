@@ -338,11 +338,20 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 set_max_transition 1.0 [current_design]
 set_max_capacitance 0.2 [current_design]
 repair_design -verbose
+legalize
+# Each repair step runs a second time on the nets that legalization lengthened: in
+# isb_core-eco-3 it moved 450 of slew repair's buffers over 50 um, and the slew and load
+# misses at sign-off (6.743 ns, 791 fF) were on such nets.
+report_step "after the first slew, capacitance and fanout repair"
+repair_design -verbose
 set_max_transition 10.0 [current_design]
 set_max_capacitance 10.0 [current_design]
 legalize
 report_step "after slew, capacitance and fanout repair"
 
+repair_timing -setup -setup_margin 0.3 -verbose
+legalize
+report_step "after the first setup repair"
 repair_timing -setup -setup_margin 0.3 -verbose
 legalize
 report_step "after setup repair"
@@ -465,6 +474,8 @@ proc unmark_congested_guides {} {
     }
     puts "eco: guides of $count nets marked congested written again unmarked"
 }
+source $::env(CORE_FLOW_DIR)/dont_touch_nets.tcl
+release_dont_touch_nets eco
 for {set round 1} {$round <= 2} {incr round} {
     set violations [check_antennas]
     puts "eco: antennas after detailed routing, round $round: $violations nets"
@@ -480,6 +491,7 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt \
         -droute_end_iter 64 -verbose 1
 }
+hold_dont_touch_nets eco
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 set decaps 0
 foreach inst [$block getInsts] {

@@ -10,7 +10,12 @@ if {![info exists ::global_route_started]} {
     # layer holds back more than the 30% that fastroute.tcl sets.
     set_false_path -to $forwarded_outputs
     set ::env(MATCH_CELL_FOOTPRINT) 0
+
+    # antenna repair follows the route and may put diodes on the spine's nets
+    source $::env(CORE_FLOW_DIR)/dont_touch_nets.tcl
+    release_dont_touch_nets "global route"
 } else {
+    hold_dont_touch_nets "global route"
     unset_path_exceptions -to $forwarded_outputs
 
     # slack with global-route parasitics
