@@ -468,7 +468,14 @@ the address. In the second ``ring_mgr`` registers the context select, and in
 the third it registers the selected context's level and READY. In the fourth
 ``regs`` registers the word and pulses ``rsp_valid``. The other registers are
 read from ``regs``' own flops with the same latency, and a read of BUF_DATA_LO
-still answers when the S port's data returns. The derivation against the SPI
+still answers when the S port's data returns. Their word passes the local read
+mux, whose address decode reaches registers all over the block (setup -3.046 ns
+from ``read_addr`` to the local word in run isb_core-signoff-3, where the word
+was taken in the second cycle). The word is taken in the third cycle instead,
+and the constraints give the mux two cycles from ``read_addr``. That holds
+because ``read_addr`` changes only on a read strobe and no strobe comes in the
+cycle after another (an SPI transfer takes 40 SCLK cycles); the assertion
+``a_read_spacing`` in ``regs`` checks it in every simulation. The derivation against the SPI
 dummy byte is in Clock domain crossings: a plain register answers within 8
 core cycles and BUF_DATA_LO within 15, against 425 ns (37 cycles), so the
 timing at the SPI pins is unchanged.

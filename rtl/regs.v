@@ -331,17 +331,26 @@ module regs #(
         end
     end
 
-    // The local word is taken in the second cycle and held, so that the big
+    // The local word is taken in the third cycle and held, so that the big
     // mux above ends at a flop and only a 2-to-1 select follows the status
-    // lines that come back from ring_mgr.
+    // lines that come back from ring_mgr. The address is held for two cycles
+    // before it, since no read follows another that closely (a_read_spacing),
+    // and the constraints give the mux two cycles (multicycle path from
+    // read_addr).
     reg [31:0] local_word;
     reg        status_read;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            a_read_spacing: assert (!(read_strobe && read_stage[0]));
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             local_word <= 32'd0;
             status_read <= 1'b0;
-        end else if (read_stage[0]) begin
+        end else if (read_stage[1]) begin
             local_word <= read_value;
             status_read <= read_addr[6] && (read_addr[1:0] == 2'd3) && (read_addr[5:2] < NUM_EP);
         end

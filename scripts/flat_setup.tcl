@@ -65,7 +65,9 @@ read_spef $chip_spef
 # u_core. Everything else in it (clocks, case analysis, port delays, loads, derates
 # and exceptions from its ports) is stubbed out, because the chip's SDC sets the same
 # from the chip's pins. The disabled arcs go in before the chip's SDC, whose port
-# budgets measure clock arrivals, and the crossing bounds after it, once its clocks exist.
+# budgets measure clock arrivals, and the crossing bounds and multicycle paths after it,
+# once its clocks exist (the htx multicycle paths between hclk and htx_clk are the
+# chip's own as well, and the register read's is inside isb_core).
 set core_sdc [input_file CORE_SDC]
 set sdc_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
     set_propagated_clock set_timing_derate set_case_analysis set_driving_cell set_load
@@ -117,7 +119,7 @@ read_core_exceptions {set_disable_timing}
 set clock_tree_built 1
 read_sdc [input_file SDC]
 
-read_core_exceptions {set_max_delay set_min_delay set_false_path get_clocks}
+read_core_exceptions {set_max_delay set_min_delay set_false_path set_multicycle_path get_clocks}
 puts "isb_core exceptions applied at u_core: $core_exceptions"
 
 set_propagated_clock [all_clocks]

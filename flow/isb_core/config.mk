@@ -57,8 +57,10 @@ export PLACE_DENSITY = 0.60
 # placer's default) stopped on an STA assertion in Rebuffer::fullyRebuffer
 # (RequiredCmp::requiredsSave, signal 6) at the second pass on this netlist, with one or
 # both corners loaded; a single kept pass at 64% placed without it but left the design
-# congested (runs/isb_core-grt-4.rst).
-export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0
+# congested (runs/isb_core-grt-4.rst). On the RTL with the register read taken in its
+# third cycle, the second virtual pass (at 20% overflow, or at 30%) stopped on the same
+# assertion in three runs, so the nets are weighted once, at 64%.
+export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0 -timing_driven_net_reweight_overflow 64
 export HOLD_SLACK_MARGIN = 0.05
 # The middle of the central gap takes no cell (macros.tcl), and a repair buffer that
 # lands there is moved to the nearest channel, up to 630 um away.

@@ -115,3 +115,19 @@ foreach {launch capture} {
     set_max_delay -ignore_clock_latency 11.428 -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# Register read: the local read mux has two cycles from the read address to the local
+# word and its status flag. read_addr changes only on a read strobe, no strobe follows
+# another in the next cycle (an SPI transfer takes 40 SCLK cycles), and regs.v takes the
+# word in the third cycle of the read; its assertion a_read_spacing checks the spacing
+# in every simulation. Hold stays at the launch edge. The flow writes the constraints
+# of its synthesized netlist out before the scan flops replace the plain ones
+# (floorplan.tcl), and an exception whose registers are replaced is written with no
+# object, so the exception is set on the scan netlist only: from the tree stage on, in
+# the ECO, the views and at sign-off.
+set read_address [get_cells u_regs.read_addr*]
+set read_word [get_cells {u_regs.local_word* u_regs.status_read*}]
+if {[string match sg13g2_sdf* [get_property [lindex $read_address 0] ref_name]]} {
+    set_multicycle_path -setup 2 -from $read_address -to $read_word
+    set_multicycle_path -hold 1 -from $read_address -to $read_word
+}

@@ -1,13 +1,13 @@
 #!/bin/sh
 # Host interface unit testbenches:
-# ./tests/hostio/run.sh [htx hevt hevt_queue hevt_queue_bad spi_regs clk_rst]
+# ./tests/hostio/run.sh [htx hevt hevt_queue hevt_queue_bad spi_regs read_spacing read_spacing_bad clk_rst]
 set -u
 cd "$(dirname "$0")/../.."
 
 build=${HOSTIO_BUILD:-build/hostio}
 kit=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 flags="--binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-ZERODLY --timescale 1ns/1ps -j 2"
-benches=${*:-htx hevt hevt_queue hevt_queue_bad spi_regs clk_rst}
+benches=${*:-htx hevt hevt_queue hevt_queue_bad spi_regs read_spacing read_spacing_bad clk_rst}
 failed=0
 mkdir -p $build
 
@@ -68,6 +68,13 @@ for bench in $benches; do
             ;;
         spi_regs)
             run_bench spi_regs spi_regs rtl/spi_slave.v rtl/regs.v rtl/isb_sync.v || failed=1
+            ;;
+        read_spacing)
+            run_bench read_spacing read_spacing rtl/regs.v || failed=1
+            ;;
+        read_spacing_bad)
+            # two reads in consecutive cycles, which a_read_spacing must stop
+            expect_fail read_spacing_bad read_spacing -GBACK_TO_BACK=1 rtl/regs.v
             ;;
         clk_rst)
             run_bench clk_rst clk_rst rtl/clk_rst.v rtl/spi_slave.v rtl/regs.v rtl/isb_sync.v rtl/isb_reset_sync.v rtl/isb_clock_mux.v $kit || failed=1
