@@ -19,3 +19,6 @@ isb_core-route-5,45b7c0e,5_4_eco (stopped),0.252,0.00,0.100,0,,,DRT 0 violations
 isb_core-eco-3,8c6094b,5_4_eco,-3.046,-80.41,-0.039,49,0,,ECO to the end: 8145 nets rerouted (incremental route overflow 49 left to DRT); DRT 0 violations; 257 antenna diodes in two rounds; 265594 decap cells in the fill; figures by the ECO's own extraction with both corners loaded
 isb_core-signoff-3,8c6094b,signoff,-3.046,-80.45,-0.077,,0,931065,SIGNOFF FAIL: crossings (entry renamed in 7c5a29b passes) grid ir slack clocks goals; open electrical record; hold met in both modes at every corner but the htx window; DRC and LVS pass
 isb_chip-signoff-3,8c6094b,signoff,-3.777,,-0.074,,,,SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.069/-0.074 ns at slow; shift spi_miso -3.777 ns
+isb_core-grt-5,8a75e7f,5_1_grt,-1.723,-68.07,-0.325,0,,,register read over two cycles; test-clock muxes kept single and their A1 delay buffers removed (78); one timing-driven placement pass; core_clk worst -0.89 ns at global route (forwarded htx output -1.72 with both corners loaded)
+isb_core-eco-4,8a75e7f,5_4_eco,-3.131,-119.60,0.025,0,0,,ECO on sign-off parasitics from -1.312/-0.301 ns (routed) to +0.130/+0.100 ns by estimate and -3.131/+0.025 ns by its own extraction after the route: repeaters legalized into the channels between bank rows were routed around the banks (0.88 to 1.05 pF for 485 to 914 um); 0 DRT violations; 0 antenna nets; 264300 decap cells; 176 supply pins tied
+isb_core-signoff-4,8a75e7f,signoff,-3.131,-119.6,-0.052,,0,944923,SIGNOFF FAIL: clocks (port skew 1.091 ns at a chain-end bank register; SPI clock pin 160 ps at typical); open setup (ECO repeater detours) electrical record and the htx window (-0.054/-0.052 ns); shift outputs grid IR (0.832%) die area crossings DRC LVS pass
