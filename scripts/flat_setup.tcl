@@ -119,6 +119,15 @@ read_core_exceptions {set_disable_timing}
 set clock_tree_built 1
 read_sdc [input_file SDC]
 
+# In shift, isb_core's trees take core_clk through its test-clock muxes, and its own
+# constraints name a generated clock on each mux output.
+if {$::env(MODE) eq "shift"} {
+    foreach {name mux} {lrx_test_clk u_lrx_clk_mux hclk_test_clk u_hclk_mux spi_test_clk u_spi_clk_mux} {
+        create_generated_clock -name $name -source [get_ports core_clk] -combinational \
+            [get_pins u_core/u_clk_rst.$mux.u_mux/X]
+    }
+}
+
 read_core_exceptions {set_max_delay set_min_delay set_false_path set_multicycle_path get_clocks}
 puts "isb_core exceptions applied at u_core: $core_exceptions"
 

@@ -1,6 +1,8 @@
 # isb_chip: pad ring, isb_core as a hardened block, seal ring and fill
 include = "signoff/isb_chip.limits.toml"
 design = "designs/isb_chip.json"
+# The DRC decks read isb_core flat (over 200 million shapes) and run for an hour or more.
+patience = 3
 
 [files]
 synth = "build/isb_chip/results/ihp-sg13g2/isb_chip/base/1_2_yosys.v"
