@@ -22,3 +22,5 @@ isb_chip-signoff-3,8c6094b,signoff,-3.777,,-0.074,,,,SIGNOFF PARTIAL without drc
 isb_core-grt-5,8a75e7f,5_1_grt,-1.723,-68.07,-0.325,0,,,register read over two cycles; test-clock muxes kept single and their A1 delay buffers removed (78); one timing-driven placement pass; core_clk worst -0.89 ns at global route (forwarded htx output -1.72 with both corners loaded)
 isb_core-eco-4,8a75e7f,5_4_eco,-3.131,-119.60,0.025,0,0,,ECO on sign-off parasitics from -1.312/-0.301 ns (routed) to +0.130/+0.100 ns by estimate and -3.131/+0.025 ns by its own extraction after the route: repeaters legalized into the channels between bank rows were routed around the banks (0.88 to 1.05 pF for 485 to 914 um); 0 DRT violations; 0 antenna nets; 264300 decap cells; 176 supply pins tied
 isb_core-signoff-4,8a75e7f,signoff,-3.131,-119.6,-0.052,,0,944923,SIGNOFF FAIL: clocks (port skew 1.091 ns at a chain-end bank register; SPI clock pin 160 ps at typical); open setup (ECO repeater detours) electrical record and the htx window (-0.054/-0.052 ns); shift outputs grid IR (0.832%) die area crossings DRC LVS pass
+isb_core-scan-4,8a75e7f,scan-sim,,,,,,,four chains shift at slow and fast with SDF delays from isb_core-signoff-4 parasitics; 125184 timing-check limits without violation
+isb_chip-signoff-4,8a75e7f,signoff,-0.125,,-0.110,,,,SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.125/-0.110 ns at slow, -0.004 ns setup at typical; shift outputs pass; flat timing func fast and shift pass

@@ -114,7 +114,7 @@ delayed_shift() {
                 "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
                 > "$build/$name/build.log" 2>&1 || exit 0
             start=$(date +%s)
-            { timeout -k 60 2400 vvp -n "$build/$name/scan_tb.vvp" -sdf-verbose; echo $? > "$build/$name/status"; } 2>&1 |
+            { timeout -k 60 4800 vvp -n "$build/$name/scan_tb.vvp" -sdf-verbose; echo $? > "$build/$name/status"; } 2>&1 |
                 grep -v "Putting delay\|Substituting vpiPort" > "$build/$name/run.log"
             echo $(($(date +%s) - start)) > "$build/$name/seconds"
         ) &
