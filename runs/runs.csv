@@ -24,3 +24,4 @@ isb_core-eco-4,8a75e7f,5_4_eco,-3.131,-119.60,0.025,0,0,,ECO on sign-off parasit
 isb_core-signoff-4,8a75e7f,signoff,-3.131,-119.6,-0.052,,0,944923,SIGNOFF FAIL: clocks (port skew 1.091 ns at a chain-end bank register; SPI clock pin 160 ps at typical); open setup (ECO repeater detours) electrical record and the htx window (-0.054/-0.052 ns); shift outputs grid IR (0.832%) die area crossings DRC LVS pass
 isb_core-scan-4,8a75e7f,scan-sim,,,,,,,four chains shift at slow and fast with SDF delays from isb_core-signoff-4 parasitics; 125184 timing-check limits without violation
 isb_chip-signoff-4,8a75e7f,signoff,-0.125,,-0.110,,,,SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.125/-0.110 ns at slow, -0.004 ns setup at typical; shift outputs pass; flat timing func fast and shift pass
+isb_chip-drc-4,8a75e7f,signoff drc,,,,,,,drc alone with swap stopped after 98 min without verdict; kit density deck 0 markers (Activ 41.24%); extra0/1/2/4 at 30.1/14.5/18.5/22.3 GB peak

@@ -10,35 +10,32 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-eco-3.png)
+![isb_core routed](runs/isb_core-eco-4.png)
 
-*isb_core on the current RTL after the timing ECO (run isb_core-eco-3,
-commit 8c6094b): two columns of four banks with the channels between their
+*isb_core after the timing ECO of the fifth pass (run isb_core-eco-4,
+commit 8a75e7f): two columns of four banks with the channels between their
 pin edges, logic in the west and east columns, the middle of the central gap
 blocked (hatched), the keep-out at the southeast corner, and the fill of
-decap cells around the logic. The chip of the second pass is in
-runs/isb_chip-route-2.png.*
+decap cells around the logic. The chip is in runs/isb_chip-signoff-4.png.*
 
-The design is **not signed off**. The current RTL has now been taken through
-sign-off once, and it fails. The first pass (runs isb_core-route-3,
+The design is **not signed off**. The first pass (runs isb_core-route-3,
 isb_core-signoff-1 and isb_chip-signoff-1) is the one whose figures
-runs/signoff.csv holds. The second pass ran `make signoff` in a fresh clone
-at commit 524369b (isb_core-signoff-2, isb_chip-signoff-2), and its failures
-led to the revision of the specification (the plan's section on the revision
-after the first full pass, reviewed in doc/design_review.rst rows 20 to 32)
-and to the RTL, flow and test changes since. On the current RTL, global route
-was cleared of congestion (isb_core-grt-4), the block routed clean
-(isb_core-route-5), and the ECO now routes to the end (isb_core-eco-3). Its
-repair judged some repeater nets where slew repair had put the buffers, not
-where legalization moved them, so setup at slow came out at -3.046 ns.
-`isb_core` then failed sign-off on setup, the supply pins of the htx spine,
-IR (from the same pins), the htx window and the shift-mode outputs
-(isb_core-signoff-3), and passed hold in both modes at every corner outside
-the htx window, the clock checks, DRC and LVS. The chip around it passed 26
-checks without DRC (isb_chip-signoff-3). The ECO, the crossing list and the
-supply pins are fixed in commit 7c5a29b, which has not yet been through a
-full run. What still fails stands in signoff/pending, a row each with its
-figure and the run that gave it.
+runs/signoff.csv holds. The second pass's failures (isb_core-signoff-2,
+isb_chip-signoff-2, commit 524369b) led to the revision of the specification
+(the plan's section on the revision after the first full pass, reviewed in
+doc/design_review.rst rows 20 to 32) and to the RTL, flow and test changes
+since. The fifth pass, at commit 8a75e7f, rebuilt `isb_core` from synthesis
+(isb_core-grt-5, isb_core-eco-4) and signed it off in isb_core-signoff-4: 26
+checks pass, among them hold in both modes at every corner, the shift-mode
+outputs, the grid, IR (0.832%), the die area, DRC, LVS and routing. It fails
+on setup at slow (-3.131 ns, where the ECO's repeaters were legalized into
+the channels between bank rows and routed around the banks), on the slew and
+load of the same nets, on two clock items (a chain-end register on a bank's
+gated tree at a timed port, and one SPI clock pin at 160 ps), and on the htx
+window (-0.054/-0.052 ns at slow). The chip around it passes 26 checks
+without DRC (isb_chip-signoff-4); its DRC ran alone with swap and was stopped unfinished after 98 minutes, the density deck passing (isb_chip-drc-4). What
+still fails stands in signoff/pending, a row each with its figure and the run
+that gave it.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
 the second pass's reports and failing tests gave reasons for: the register
@@ -48,7 +45,14 @@ window (test itp_queue, 11 errors on the old RTL), and a request FIFO of
 2^ceil(log2(2 NUM_EP + 8)) entries with a drop count in REQUEST_DROPS (one
 request lost of 36 back to back). Each came with a test that fails on the
 previous RTL (itp 16 errors, host_cases 4) and passes on 2e98635. Later RTL
-changes need a reason from a report, a review or a failing test. The outlines
+changes need a reason from a report, a review or a failing test. One has come
+since, and **RTL freeze** now stands at commit 8a75e7f: the register read
+takes its local word in the third cycle instead of the second, with a
+two-cycle multicycle path from `read_addr`, because that path missed setup by
+3.046 ns at sign-off (isb_core-signoff-3). The SPI timing at the pins is
+unchanged; the assertion `a_read_spacing` checks in every simulation that no
+read strobe follows another in the next cycle, and the unit bench
+`read_spacing_bad` (back-to-back reads) fails on it, as it must. The outlines
 come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 (core 2,924.16 x 2,925.72 um), `isb_chip` a square die of 3,681.72 um a side.
 
@@ -56,51 +60,53 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-3 (8c6094b) and local CI of 7c5a29b |
+| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-4 (8a75e7f) |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,759 logic cells (41,754 with buffers and ties), 50,475 placed | isb_core-signoff-3 |
-| core utilization | 53% | 52.98% synthesized (`make utilization`), 56.8% placed after the ECO | isb_core-signoff-3 |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-3, isb_chip-signoff-3 |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 19 of 20 (93.3%, 95%) / 29 of 30 and 18 of 20 | isb_core-signoff-3; `make bench-chip` in the local CI of 45b7c0e |
-| setup, func, slow, sign-off parasitics | no violation | -3.046 ns over 114 endpoints (the ECO's repeater nets); typical +0.058 ns, fast +0.110 ns | isb_core-signoff-3 (8c6094b) |
-| hold, both modes | no violation | met at every corner outside the htx window (func fast +0.019 ns, shift fast +0.019 ns) | isb_core-signoff-3 |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.015 ns setup, -0.077 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-3, isb_core-htx-structures |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.069 ns setup, -0.074 ns hold at slow through the timing model; flat timing -0.011 / -0.041 ns; met at fast | isb_chip-signoff-3, `make flat-timing` |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | the clock checks pass; clock pin slew 86.9 ps | isb_core-signoff-3 |
-| static IR drop | 2% in isb_core, 1% from pads | isb_core: not computed (88 spine cells' supply pins on no net); second pass 0.768%; chip 0.0% with isb_core's current from Liberty only | isb_core-signoff-3, isb_chip-signoff-3 |
-| DRC | clean | isb_core: no marker under the kit's main rules, with decap fill; isb_chip: not run this pass | isb_core-signoff-3 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS waits for isb_core | isb_core-signoff-3, isb_chip-signoff-3 |
-| scan chains | four, balanced, every chain shifts | 4 chains; the trace of the final netlist stops at chain 3, where the tree's clone of the SPI clock mux splits the SPI shift register's clock; second pass: three of four chains shift with delays | `make scan-sim` on isb_core-eco-3, isb_core-scan-sdf |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) | isb_core-signoff-3 and isb_chip-signoff-3 |
+| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 51,303 placed | isb_core-signoff-4 |
+| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.0% placed after the ECO | isb_core-signoff-4 |
+| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-4, isb_chip-signoff-4 |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 19 of 20 (93.3%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-4, isb_chip-signoff-4 |
+| setup, func, slow, sign-off parasitics | no violation | -3.131 ns over 166 endpoints (the ECO's repeater nets routed around the banks); typical +0.036 ns, fast +0.097 ns; shift +1.342 ns | isb_core-signoff-4 (8a75e7f) |
+| hold, both modes | no violation | met at every corner outside the htx window (func fast +0.025 ns, shift fast +0.025 ns) | isb_core-signoff-4 |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.054 ns setup, -0.052 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-4, isb_core-htx-structures |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.125 ns setup, -0.110 ns hold at slow and -0.004 ns setup at typical through the timing model; flat timing -0.051 / -0.049 ns at slow; met at fast | isb_chip-signoff-4, `make flat-timing` on it |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout met; clock pin slew 160.2 ps at one SPI register (1 of 6,814 pins); port skew 1.091 ns at a chain-end bank register | isb_core-signoff-4 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.832% (VSS), 0.221% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-4, isb_chip-signoff-4 |
+| DRC | clean | isb_core: no marker under the kit's main rules, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-4, isb_chip-drc-4 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS waits for isb_core | isb_core-signoff-4, isb_chip-signoff-4 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,184 limits at slow); the tree no longer clones the SPI clock mux | `make scan-sim` on isb_core-eco-4 with isb_core-signoff-4's parasitics |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) | isb_core-signoff-4 and isb_chip-signoff-4 |
 
 Figures marked as runs name the record under runs/.
 
 ## What is closed and what is open
 
 Closed: the specification and its review; the Murphi models (`make model`);
-the RTL, frozen at 2e98635; unit testbenches (the request queue at NUM_EP 4,
-6 and 12 among them, with a narrow copy that must fail); the chip testbench
-with its reference model, twelve runs at both levels with coverage and
-mutants in CI; the four-state simulation; scan stitching; the timing model of
-`isb_core` with its forwarded clocks and shift arcs; the tree stage (gate
-buffers, fanout 8, matched htx spine); global and detailed routing of the
-current design without overflow or violation; the ECO through its route
-(isb_core-eco-3); hold, the clock checks, DRC and LVS of `isb_core` at
-sign-off (isb_core-signoff-3); the chip's square die and its fill as cell
-arrays.
+the RTL, frozen at 8a75e7f; unit testbenches (the request queue at NUM_EP 4,
+6 and 12 and the register read's spacing among them, each with a bad case
+that must fail); the chip testbench with its reference model, twelve runs at
+both levels with coverage and mutants in CI; the four-state simulation; scan
+stitching; the timing model of `isb_core` with its forwarded clocks and shift
+arcs; the tree stage (gate buffers, fanout 8, matched htx spine, test-clock
+muxes kept single and without delay chains); global and detailed routing
+without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-4)
+hold in both modes, the shift-mode outputs, the grid, IR, the die area, the
+crossings, DRC, LVS and routing; at the chip, 26 checks without DRC
+(isb_chip-signoff-4); flat timing in shift and at the fast corner, the IR
+split and utilization (`make flat-timing`, `make ir-levels`, `make
+utilization`); the chip's square die and its fill as cell arrays.
 
-Open, each a row in signoff/pending: setup at slow and the slew and load
-misses that the ECO's repeater nets leave (the ECO is fixed in 7c5a29b, not
-yet rerun); the supply pins of the htx spine and, from them, IR; the die
-area, 0.03% over the frozen outline; the htx window at the partition's and
-the chip's pins (three structures tried, the best -0.045 ns at slow by
-estimate); the shift-mode outputs, which the tree's delay chain ahead of the
-SPI test-clock mux puts 2.8 ns late; the chip's DRC, LVS and levels; the
-final netlist's scan trace, which the tree's clone of the SPI clock mux
-breaks; flat timing and the IR split, which follow those; unit placement by
-regions, which this placer does not hold.
+Open, each a row in signoff/pending: setup at slow with the slew and load
+misses of the same nets, where the ECO's repeaters, legalized into the
+channels between bank rows, were routed around the banks (isb_core-eco-4 and
+the study isb_core-eco-5-study); the port skew of a chain-end register on a
+bank's gated tree and one SPI clock pin at 160 ps (isb_core-signoff-4); the
+htx window at the partition's and the chip's pins (three structures tried,
+the best -0.045 ns at slow by estimate); the chip's DRC, LVS and levels;
+flat timing at slow in func, which follows setup and the htx window; unit
+placement by regions, which this placer does not hold.
 
 Known weaknesses:
 
@@ -113,22 +119,22 @@ Known weaknesses:
   inverted in the scheduler's capture (scheduler.v line 134), which the
   stable holding register hides.
 - The ECO's repair works on placement estimates, which read nets that must
-  route around the SRAM banks short; nets routed at up to 0.94 pF for 1.1 mm
-  of Manhattan distance (isb_core-eco-3).
-- The ECO's incremental route leaves its overflow (49 in isb_core-eco-3) to
-  the detailed router, and the antenna rounds rewrite the diode nets' guides
-  without their congestion mark.
-- Timing-driven placement that keeps its last repair stops on an STA
-  assertion in Rebuffer::fullyRebuffer on this netlist, so every pass is
-  virtual (runs/isb_core-grt-4.rst).
-- The htx window misses at slow by 0.08 ns on the routed design and by
+  route around the SRAM banks short: a repeater net routed at 1.046 pF for
+  pins 485 um apart (isb_core-eco-4). Its incremental route leaves any
+  overflow to the detailed router, and the antenna rounds rewrite the diode
+  nets' guides without their congestion mark.
+- Timing-driven placement stops on an STA assertion in
+  Rebuffer::fullyRebuffer on this netlist when it keeps a repair or weights
+  nets a second time, so it weights them once, virtually (isb_core-grt-5).
+- The flow writes the synthesized netlist's constraints before the scan swap,
+  and the tool drops an exception whose registers are replaced, so the
+  register read's multicycle path is set on the scan netlist only (from the
+  tree stage on); placement times that path with one cycle.
+- The htx window misses at slow by about 0.05 ns on the routed design and by
   0.045 ns with the best structure by estimate; what is left is the spine's
   derate on the unshared branches and htx_clk's own fall-register Q net.
-- The scan shift simulation with delays showed a hold race on the SPI shift
-  register's falling-edge SCD pins in the second pass's netlist; the current
-  final netlist has not been simulated, since its trace stops first.
 - The chip's sign-off DRC reads `isb_core` flat (214 million shapes), and
-  its extra decks need 8 to 10.5 GB each.
+  its extra decks need 14.5 to 30 GB each and over 95 minutes of one core (isb_chip-drc-4).
 - All shift-mode clock gates pass the clock only through SCE; capture
   cycles see gated clocks.
 - Bursts of frames under 32 bytes leave idle bus cycles between frames,
@@ -167,10 +173,12 @@ on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
 report, utilization and the IR split, and `project-checks-bad` for their
-failing cases). On the current design the route stages of `isb_core`
-took about 14 min (global, 4 threads) and 23 min (detailed, 8 threads), the
-ECO stage with its antenna rounds 47 min, and the sign-off of `isb_core`
-47 min, most of it in routing and DRC (isb_core-eco-3, isb_core-signoff-3). `make views` gathers the hand-off views in build/views: each level's GDS,
+failing cases). On the current design, from an empty build folder, synthesis
+to global route of `isb_core` took about 15 min (4 threads), detailed route
+with its antenna rounds 24 min (8 threads), the ECO stage 88 min of its
+120-minute limit, and the sign-off of `isb_core` 56 min, most of it in the
+routing check and DRC (isb_core-grt-5, isb_core-eco-4, isb_core-signoff-4).
+`make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF and its func and shift SDCs, and `isb_core`'s LEF and Liberty
 for the slow, typical and fast corners.
 Flow stages rerun only when the content of their inputs changes
