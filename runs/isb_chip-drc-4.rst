@@ -6,7 +6,7 @@ build/signoff/isb_chip-drc`` on the GDS of isb_chip-signoff-4 (commit
 8a75e7f, ``patience = 3``), started once isb_core's sign-off had left its
 DRC, with 70 GB of swap under /var/cache beside the machine's 47 GB. The
 scan simulation and, for its last hour, a local CI run shared the machine.
-The run was stopped after 98 minutes without a verdict, to land the session;
+The run was stopped after 98 minutes without a verdict;
 its log got no further than
 ``signoff 1.6d: isb_chip (block, ihp-sg13g2); logs in .../signoff/isb_chip-drc``.
 
