@@ -62,6 +62,11 @@ core-checks: isb_core-place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
 
+# pad table of doc/pads.rst, from the pad plan, the chip's RTL and its functional constraints
+.PHONY: pads-doc
+pads-doc:
+	OUTPUT=doc/pads_table.rst openroad -no_init -no_splash -exit scripts/pad_table.tcl
+
 model:
 	model/run.sh
 

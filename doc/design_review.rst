@@ -234,6 +234,20 @@ Found during implementation
      - minor
      - The interface states the outcome per port pair.
      - buffer unit testbench (collide_R_S_write)
+   * - 33
+     - The register table gave no reset values and did not say which reads
+       have side effects. The bench model kept each context's expected
+       sequence number across a link reset, against row 18, and no check
+       read the counters between a link reset and the next rst_n, so the
+       model's error went unseen.
+     - minor
+     - The table gives every register's reset value, fields and the effect
+       of a read or write. The model restarts the expected numbers at a link
+       reset, and the bench compares every address with the table.
+     - chip run spi (every address after reset, after writes of its own
+       value, of all ones and of 0), chip runs resets and host_resets
+       (counters, TIMER and STATUS in and right after each reset, every
+       address after rst_n)
 
 Revision after the second pass
 ------------------------------

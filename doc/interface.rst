@@ -414,116 +414,191 @@ Raising ``spi_cs_n`` at any time resets the bit counter, and a write or command
 byte cut off before its last bit is ignored. ``spi_miso`` is 0 outside the data
 bytes of a read, and clocks beyond bit 48 shift out 0.
 
-Registers are 32 bits wide. Reserved bits read 0 and ignore writes.
+Registers are 32 bits wide. Reserved bits read 0 and ignore writes. The table
+gives the map at NUM_EP 6 as built, where ``e`` is the context number, 0 to 5.
+Every register takes its reset value when ``rst_n`` is low. The link and host
+resets clear no register, though STATUS, CTX_STATUS and CUT_FRAMES show what
+they do.
 
 .. list-table::
    :header-rows: 1
+   :widths: 9 14 10 11 28 28
 
    * - address
      - name
      - access
-     - content
+     - reset
+     - fields
+     - effect of an access
    * - 00h
      - ID
      - R
+     - 15B00006h
      - [31:16] 15B0h, [7:0] NUM_EP
+     - none
    * - 01h
      - CONTROL
      - RW
-     - [0] link reset, [1] host reset; each holds its domain in reset while 1
+     - 0
+     - [0] link reset, [1] host reset
+     - A 1 puts the domain in reset at once and holds it there, and a 0
+       releases it (see Resets). Entering a link reset drops the open frame
+       and counts it in CUT_FRAMES.
    * - 02h
      - STATUS
      - R
-     - [0] timer locked, [1] link domain in reset, [2] host domain in reset
+     - 0
+     - [0] timer locked, [1] link domain in reset, [2] host domain in reset.
+       Bits 1 and 2 are set from the CONTROL write that starts the reset
+       until 2 core cycles after the write that ends it.
+     - none
    * - 03h
      - CTX_BUSY
      - R
-     - one bit per context, set from a write of its CTX_BASE until the new
-       setting has been applied
+     - 0
+     - [5:0] one bit per context, set by a write of its CTX_BASE until the
+       new setting has been applied
+     - none
    * - 04h
      - TIMER
      - R
+     - 0, counting from the end of rst_n
      - [15:0] bus-interval count, [29:16] phase in core cycles
+     - none
    * - 05h
      - ITP_MISSED
      - R, write clears
-     - times the timer lost lock
+     - 0
+     - [15:0] times the timer lost lock
+     - A write of any value clears the count.
    * - 08h
      - CRC_ERRORS
      - R, write clears
-     - dropped frames, see Frame checks
+     - 0
+     - [15:0] frames dropped for a CRC mismatch, see Frame checks
+     - A write of any value clears the count.
    * - 09h
      - FRAME_ERRORS
      - R, write clears
-     - dropped frames, see Frame checks
+     - 0
+     - [15:0] frames dropped for a framing, length, endpoint or context fault,
+       see Frame checks
+     - A write of any value clears the count.
    * - 0Ah
      - SEQ_GAPS
      - R, write clears
-     - stored frames with an unexpected sequence number
+     - 0
+     - [15:0] stored frames with an unexpected sequence number
+     - A write of any value clears the count.
    * - 0Bh
      - OVERFLOW_DROPS
      - R, write clears
-     - dropped frames, see Frame checks
+     - 0
+     - [15:0] frames dropped for lack of room in their ring
+     - A write of any value clears the count.
    * - 0Ch
      - CUT_FRAMES
      - R, write clears
-     - frames cut by a link reset, and frames skipped after a host reset
+     - 0
+     - [15:0] frames cut by a link reset, and frames skipped after a host
+       reset
+     - A write of any value clears the count.
    * - 0Dh
      - ZERO_RESPONSES
      - R, write clears
-     - requests answered with a zero-length response, counted when the
-       response is decided; a host reset can discard up to 8 of them
-       before they are sent
+     - 0
+     - [15:0] requests answered with a zero-length response, counted when
+       the response is decided. A host reset can discard up to 8 of them
+       before they are sent.
+     - A write of any value clears the count.
    * - 0Eh
      - REQUEST_DROPS
      - R, write clears
-     - requests dropped because the request FIFO was full
+     - 0
+     - [15:0] requests dropped because the request FIFO (32 entries) was
+       full. A drop is counted within 100 ns of the rising hclk edge that
+       samples the request, and one made less than 100 ns before a host
+       reset begins can be lost.
+     - A write of any value clears the count. A host reset keeps it.
    * - 10h
      - BUF_ADDR
      - RW
+     - 0
      - [13:0] buffer word address
+     - Every read or write of BUF_DATA_HI increments it, and 3FFFh wraps
+       to 0.
    * - 11h
      - BUF_DATA_LO
      - RW
-     - read: fetches the word at BUF_ADDR and returns bits [31:0], keeping
-       bits [63:32]; write: holds bits [31:0] for the next write of BUF_DATA_HI
+     - 0 (holding register)
+     - [31:0] low half of a buffer word
+     - A read fetches the word at BUF_ADDR, returns bits [31:0] and keeps
+       bits [63:32] for BUF_DATA_HI. A write holds bits [31:0] for the next
+       write of BUF_DATA_HI and is not read back.
    * - 12h
      - BUF_DATA_HI
      - RW
-     - read: returns the kept bits [63:32] and increments BUF_ADDR; write:
-       writes the word at BUF_ADDR and increments BUF_ADDR
+     - 0
+     - [31:0] high half of a buffer word
+     - A read returns the kept bits [63:32] and increments BUF_ADDR. A write
+       stores its value as bits [63:32] and the held BUF_DATA_LO as bits
+       [31:0] at BUF_ADDR, then increments BUF_ADDR.
    * - 20h
      - JITTER_FLAGS
      - R, write 1 clears
-     - one sticky bit per context
+     - 0
+     - [5:0] one sticky bit per context
+     - A 1 clears the flag and a 0 leaves it. A flag that is set in the cycle
+       of its clear stays set.
    * - 40h + 4e
      - CTX_BASE
      - RW
+     - 0
      - [13:0] base word address, [29:16] size in words (0 disables the
-       context); a write resets context ``e``
+       context)
+     - A write resets context ``e`` once the setting is applied, and CTX_BUSY
+       bit ``e`` is set until then. The written value reads back at once.
    * - 41h + 4e
      - CTX_SCHED
      - RW
+     - 0
      - [3:0] n - 1 (interval 2^(n-1) bus intervals), [11:8] burst in frames
-       (1 to 15; 0 is taken as 1)
+       (1 to 15, a 0 is taken as 1 and reads back as 0)
+     - A write takes effect at once.
    * - 42h + 4e
      - CTX_WINDOW
      - RW
+     - 0
      - [13:0] LOW, [29:16] HIGH, fill level in words
+     - A write takes effect at once.
    * - 43h + 4e
      - CTX_STATUS
      - R
+     - 0
      - [13:0] fill level, [29:16] READY
+     - none
 
-Counters are 16 bits and stop at FFFFh. Addresses of contexts at or above
-``NUM_EP`` and unlisted addresses read 0 and ignore writes.
+Only BUF_DATA_LO and BUF_DATA_HI have side effects on a read, so a counter
+keeps its value when it is read. Counters are 16 bits and stop at FFFFh.
+Addresses of contexts at or above ``NUM_EP`` and the unlisted addresses (06h,
+07h, 0Fh, 13h to 1Fh and 21h to 3Fh) read 0 and ignore writes.
+
+Note that HIGH resets to 0. A context that is enabled without a write of its
+CTX_WINDOW therefore sets its jitter flag at every one of its boundaries at
+which its ring holds data.
+
+The map grows with ``NUM_EP``. Each context adds a block of four registers
+from 40h, a bit in CTX_BUSY and in JITTER_FLAGS, and ID[7:0] shows the count.
+At NUM_EP 6 the contexts take 40h to 57h, and 58h to 7Fh read 0. The 4-bit
+endpoint number allows 16 contexts at most, which fill 40h to 7Fh. The request
+FIFO behind REQUEST_DROPS grows as well (see Host events).
 
 A write of CTX_BASE holds the new setting until neither the link nor the host
 side is in the middle of a frame of that context, then applies it and resets
 the context: C, R, READY and RELEASED become 0, and the next frame sets the
 expected sequence number. CTX_BUSY shows the wait. Frames that arrive for a
 busy context are dropped as FRAME_ERRORS, and requests for it get zero-length
-responses. CTX_SCHED and CTX_WINDOW take effect at once.
+responses.
 
 Order where requests meet
 -------------------------

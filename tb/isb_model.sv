@@ -746,6 +746,9 @@ package isb_model_pkg;
             end
             lp_in_frame = 0;
             link_in_reset = 1;
+            foreach (ctx[i]) begin
+              ctx[i].seq_valid = 0;
+            end
           end
           if (!data[0] && control[0]) begin
             link_in_reset = 0;

@@ -1127,6 +1127,239 @@ module isb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // register map with its reset values and fields
+
+  localparam int MAP_NONE = 0;
+  localparam int MAP_FIXED = 1;
+  localparam int MAP_STATUS = 2;
+  localparam int MAP_TIMER = 3;
+  localparam int MAP_COUNTER = 4;
+  localparam int MAP_FLAGS = 5;
+  localparam int MAP_FIELDS = 6;
+  localparam int MAP_BUFFER = 7;
+
+  // For MAP_FIELDS the mask holds the writable bits, otherwise the bits that
+  // may read 1. Every other bit must read 0.
+  typedef struct {
+    string name;
+    int kind;
+    bit [31:0] reset_value;
+    bit [31:0] mask;
+  } map_entry_t;
+
+  map_entry_t reg_map[128];
+  bit [31:0] map_value[128];
+  bit [31:0] map_override[int];
+
+  function automatic void map_entry(bit [6:0] address, string name, int kind, bit [31:0] reset_value, bit [31:0] mask);
+    reg_map[address].name = name;
+    reg_map[address].kind = kind;
+    reg_map[address].reset_value = reset_value;
+    reg_map[address].mask = mask;
+  endfunction
+
+  function automatic void map_build();
+    bit [31:0] ep_bits;
+    ep_bits = (32'd1 << NUM_EP) - 1;
+    for (int a = 0; a < 128; a++) begin
+      map_entry(7'(a), "unlisted address", MAP_NONE, 0, 0);
+    end
+    map_entry(REG_ID, "ID", MAP_FIXED, {16'h15B0, 8'd0, 8'(NUM_EP)}, 32'hFFFF_00FF);
+    map_entry(REG_CONTROL, "CONTROL", MAP_FIELDS, 0, 32'h0000_0003);
+    map_entry(REG_STATUS, "STATUS", MAP_STATUS, 0, 32'h0000_0007);
+    map_entry(REG_CTX_BUSY, "CTX_BUSY", MAP_STATUS, 0, ep_bits);
+    map_entry(REG_TIMER, "TIMER", MAP_TIMER, 0, 32'h3FFF_FFFF);
+    map_entry(REG_ITP_MISSED, "ITP_MISSED", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_CRC_ERRORS, "CRC_ERRORS", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_FRAME_ERRORS, "FRAME_ERRORS", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_SEQ_GAPS, "SEQ_GAPS", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_OVERFLOW_DROPS, "OVERFLOW_DROPS", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_CUT_FRAMES, "CUT_FRAMES", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_ZERO_RESPONSES, "ZERO_RESPONSES", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_REQUEST_DROPS, "REQUEST_DROPS", MAP_COUNTER, 0, 32'h0000_FFFF);
+    map_entry(REG_BUF_ADDR, "BUF_ADDR", MAP_FIELDS, 0, 32'h0000_3FFF);
+    map_entry(REG_BUF_DATA_LO, "BUF_DATA_LO", MAP_BUFFER, 0, 32'hFFFF_FFFF);
+    map_entry(REG_BUF_DATA_HI, "BUF_DATA_HI", MAP_BUFFER, 0, 32'hFFFF_FFFF);
+    map_entry(REG_JITTER_FLAGS, "JITTER_FLAGS", MAP_FLAGS, 0, ep_bits);
+    for (int e = 0; e < NUM_EP; e++) begin
+      map_entry(REG_CTX_BASE + 7'(4 * e), $sformatf("CTX_BASE(%0d)", e), MAP_FIELDS, 0, 32'h3FFF_3FFF);
+      map_entry(REG_CTX_SCHED + 7'(4 * e), $sformatf("CTX_SCHED(%0d)", e), MAP_FIELDS, 0, 32'h0000_0F0F);
+      map_entry(REG_CTX_WINDOW + 7'(4 * e), $sformatf("CTX_WINDOW(%0d)", e), MAP_FIELDS, 0, 32'h3FFF_3FFF);
+      map_entry(REG_CTX_STATUS + 7'(4 * e), $sformatf("CTX_STATUS(%0d)", e), MAP_STATUS, 0, 32'h3FFF_3FFF);
+    end
+    for (int a = REG_CTX_BASE + 4 * NUM_EP; a < 128; a++) begin
+      reg_map[a].name = $sformatf("register %0d of absent context %0d", a % 4, (a - REG_CTX_BASE) / 4);
+    end
+    foreach (map_value[a]) begin
+      map_value[a] = reg_map[a].reset_value;
+    end
+  endfunction
+
+  // The timer runs free from the release of the core reset until an ITP is
+  // taken, so its count and phase give the core cycles since rst_n rose. The
+  // value is taken about 5 cycles after rising sclk edge 8 of the read, and
+  // the timer starts 2 cycles after rst_n.
+  localparam real TIMER_LEAD_LOW = 0.0;
+  localparam real TIMER_LEAD_HIGH = 6.0;
+
+  task automatic timer_check(bit [31:0] value, string what);
+    int count;
+    int phase;
+    real total;
+    real elapsed;
+    count = value[15:0];
+    phase = value[29:16];
+    total = real'(count / 2) * (INTERVAL_EVEN + INTERVAL_ODD) + ((count % 2 == 1) ? INTERVAL_EVEN : 0) + phase;
+    elapsed = (spi_command_rise - reset_release_time) / core_period;
+    if (value[31:30] != 0 || total - elapsed < TIMER_LEAD_LOW || total - elapsed > TIMER_LEAD_HIGH) begin
+      fail($sformatf("TIMER %s reads %08h (%0.0f core cycles), expected %0.1f to %0.1f cycles since rst_n", what, value,
+                     total, elapsed + TIMER_LEAD_LOW, elapsed + TIMER_LEAD_HIGH));
+    end
+  endtask
+
+  task automatic timer_kept(string what);
+    bit [31:0] value;
+    reg_read(REG_TIMER, value);
+    timer_check(value, what);
+  endtask
+
+  // Reads one address and compares it with map_value, or for JITTER_FLAGS
+  // with the model, whose flags follow the bus-interval boundaries.
+  task automatic map_check(bit [6:0] address, string what);
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    spi_transfer(1, address, 0, value, expected, mask);
+    if ((value & ~reg_map[address].mask) != 0) begin
+      fail($sformatf("%s (%02hh) %s reads %08h, reserved bits set", reg_map[address].name, address, what, value));
+    end
+    case (reg_map[address].kind)
+      MAP_TIMER: timer_check(value, what);
+      MAP_FLAGS: begin
+        if (((value ^ expected) & mask) != 0) begin
+          fail($sformatf("%s (%02hh) %s reads %08h, expected %08h", reg_map[address].name, address, what, value, expected));
+        end
+      end
+      default: begin
+        if (value !== map_value[address]) begin
+          fail($sformatf("%s (%02hh) %s reads %08h, expected %08h", reg_map[address].name, address, what, value,
+                         map_value[address]));
+        end
+      end
+    endcase
+    if (address == REG_BUF_DATA_HI) begin
+      map_value[REG_BUF_ADDR] = (map_value[REG_BUF_ADDR] + 1) & 32'h3FFF;
+    end
+  endtask
+
+  // Every address but BUF_DATA_LO, whose read returns a buffer word.
+  task automatic map_check_all(string what);
+    for (int a = 0; a < 128; a++) begin
+      if (a != REG_BUF_DATA_LO) begin
+        map_check(7'(a), what);
+      end
+    end
+  endtask
+
+  // map_override holds the registers that the test has already changed.
+  task automatic map_reset_check(string what);
+    foreach (map_value[a]) begin
+      map_value[a] = map_override.exists(a) ? map_override[a] : reg_map[a].reset_value;
+    end
+    map_check_all(what);
+  endtask
+
+  task automatic map_write(bit [6:0] address, bit [31:0] data);
+    reg_write(address, data);
+    if (reg_map[address].kind == MAP_FIELDS) begin
+      map_value[address] = data & reg_map[address].mask;
+    end
+  endtask
+
+  // A BUF_DATA_HI write with no BUF_DATA_LO write since reset stores its
+  // low half from the holding register, which starts at 0.
+  task automatic holding_reset_check(int address, string what);
+    bit [31:0] high;
+    bit [31:0] value;
+    high = random32() | 32'h8000_0001;
+    reg_write(REG_BUF_ADDR, address);
+    reg_write(REG_BUF_DATA_HI, high);
+    reg_write(REG_BUF_ADDR, address);
+    reg_read(REG_BUF_DATA_LO, value);
+    if (value !== 0) begin
+      fail($sformatf("buffer word from BUF_DATA_HI alone %s has low half %08h, expected 0", what, value));
+    end
+    reg_read(REG_BUF_DATA_HI, value);
+    if (value !== high) begin
+      fail($sformatf("buffer word from BUF_DATA_HI alone %s has high half %08h, expected %08h", what, value, high));
+    end
+    map_value[REG_BUF_ADDR] = (address + 1) & 32'h3FFF;
+    map_value[REG_BUF_DATA_HI] = high;
+  endtask
+
+  function automatic bit map_plain_field(int address);
+    return reg_map[address].kind == MAP_FIELDS && address != REG_CONTROL;
+  endfunction
+
+  task automatic contexts_applied();
+    for (int e = 0; e < NUM_EP; e++) begin
+      wait_context_applied(e);
+    end
+  endtask
+
+  // Every field with a value of its own, then all ones and back to reset.
+  // Writes of all ones to the other addresses must change nothing but clear
+  // the counters and flags.
+  task automatic map_field_check();
+    bit [31:0] value;
+    int e;
+    for (int a = 0; a < 128; a++) begin
+      if (map_plain_field(a)) begin
+        value = random32();
+        if (a >= REG_CTX_BASE && a % 4 == 0) begin
+          e = (a - REG_CTX_BASE) / 4;
+          value = {2'(random_range(0, 3)), 14'(random_range(1, 2047)), 2'(random_range(0, 3)), 14'(2048 * e)};
+        end
+        map_write(7'(a), value);
+        if (a >= REG_CTX_BASE && a % 4 == 0) begin
+          map_check(7'(a), "right after its write");
+        end
+      end
+    end
+    for (int a = 0; a < 128; a++) begin
+      if (reg_map[a].kind != MAP_FIELDS && reg_map[a].kind != MAP_BUFFER) begin
+        reg_write(7'(a), 32'hFFFF_FFFF);
+      end
+    end
+    contexts_applied();
+    map_check_all("with every field written");
+    spi_read_burst("with every context set");
+
+    for (int a = 0; a < 128; a++) begin
+      if (map_plain_field(a)) begin
+        map_write(7'(a), 32'hFFFF_FFFF);
+      end
+    end
+    contexts_applied();
+    for (int a = 0; a < 128; a++) begin
+      if (map_plain_field(a)) begin
+        map_check(7'(a), "written with all ones");
+      end
+    end
+    for (int a = 0; a < 128; a++) begin
+      if (map_plain_field(a)) begin
+        map_write(7'(a), reg_map[a].reset_value);
+      end
+    end
+    contexts_applied();
+    for (int a = 0; a < 128; a++) begin
+      if (map_plain_field(a)) begin
+        map_check(7'(a), "back at its reset value");
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // host helpers
 
   function automatic bit requests_queued();
@@ -1456,17 +1689,40 @@ module isb_tb;
     link_garbage = 1;
     reg_check(REG_STATUS, "STATUS in link reset");
     link_garbage = 0;
+
+    // a whole frame in link reset, ignored
+    tag = link_frame_next(0, 64);
+    while (!tag_end_time.exists(tag)) begin
+      #20;
+    end
+    #500;
+    check_counters("in link reset");
+    timer_kept("in link reset");
+    reg_check(REG_CTX_BASE, "CTX_BASE(0) in link reset");
+    reg_check(REG_CTX_SCHED + 12, "CTX_SCHED(3) in link reset");
+
+    // The first frame after the reset jumps its sequence number, which
+    // must not count as a gap. The SPI read starts as the frame does.
     reg_write(REG_CONTROL, 0);
     release_time = spi_last_rise;
+    tx_seq[0] = (tx_seq[0] + 100) % 4096;
     tag = link_frame_next(0, 1024, release_time + 200.0);
     stream_on = 1;
+    reg_check(REG_STATUS, "STATUS right after the link reset");
+    if (spi_first_rise - release_time > 200.0) begin
+      fail("bench: first SPI transfer after the link reset is late");
+    end
     while (!tag_start_time.exists(tag)) begin
       #20;
     end
     if (tag_start_time[tag] - (release_time + 200.0) > LINK_PERIOD) begin
       fail("bench: first frame after the link reset is late");
     end
-    reg_check(REG_STATUS, "STATUS after link reset");
+    while (!tag_end_time.exists(tag)) begin
+      #20;
+    end
+    #(COMMIT_MAX_NS);
+    check_counters("after the first frame after the link reset");
     #15000;
     if (model.ctx[0].frames.size() == 0 && model.frames_sent == 0) begin
       fail("bench: no traffic");
@@ -1482,14 +1738,21 @@ module isb_tb;
     if (spi_last_rise - mark_seen_time > 50.0) begin
       fail("bench: the host reset fell outside a frame");
     end
+    // A request and an ITP in host reset are ignored, so the timer still
+    // runs free.
     request(0, spi_last_rise + 400.0);
+    itp_event(16'h0155, spi_last_rise - 40000.0, spi_last_rise + 400.0);
     reg_check(REG_STATUS, "STATUS in host reset");
+    timer_kept("in host reset");
+    reg_check(REG_CTX_BASE + 12, "CTX_BASE(3) in host reset");
+    reg_check(REG_CTX_SCHED + 12, "CTX_SCHED(3) in host reset");
     reg_write(REG_CONTROL, 0);
     release_time = spi_last_rise;
     zero_before = zero_length_seen;
     granted_before = responses_granted;
     ep = (model.ready_sure_now(3, $realtime) >= 2) ? 3 : 0;
     request(ep, release_time + 200.0);
+    reg_check(REG_STATUS, "STATUS right after the host reset");
     wait_response(zero_before, granted_before);
     if (last_request_sample - (release_time + 200.0) > HOST_PERIOD) begin
       fail("bench: first request after the host reset is late");
@@ -1500,6 +1763,8 @@ module isb_tb;
     if (host_held_windows != windows_before + 1) begin
       fail("bench: host outputs not checked in the host reset");
     end
+    check_counters("after the host reset");
+    timer_kept("after the host reset");
     host_stream_on = 1;
     #15000;
 
@@ -1544,15 +1809,15 @@ module isb_tb;
       fail("bench: first accesses after rst_n are late");
     end
     #2000;
-    reg_check(REG_BUF_ADDR, "BUF_ADDR written 100 ns after rst_n");
+
+    // every register at its reset value, but for the first accesses
+    map_override.delete();
+    map_override[REG_BUF_ADDR] = 14'h1234;
+    map_override[REG_FRAME_ERRORS] = 1;
+    map_override[REG_ZERO_RESPONSES] = 1;
+    map_reset_check("after rst_n");
     check_counters("after rst_n");
-    reg_check(REG_CONTROL, "CONTROL after rst_n");
-    reg_check(REG_STATUS, "STATUS after rst_n");
-    reg_check(REG_JITTER_FLAGS, "JITTER_FLAGS after rst_n");
-    for (int e = 0; e < NUM_EP; e++) begin
-      reg_check(REG_CTX_BASE + 7'(4 * e), $sformatf("CTX_BASE(%0d) after rst_n", e));
-      reg_check(REG_CTX_SCHED + 7'(4 * e), $sformatf("CTX_SCHED(%0d) after rst_n", e));
-    end
+    holding_reset_check(14'h2F00, "after rst_n");
 
     // traffic again
     context_setup(0, 0, 3000, 0, 1);
@@ -1626,6 +1891,9 @@ module isb_tb;
         fail($sformatf("bench: host reset %0d fell outside a frame", round + 1));
       end
       request(eps[random_range(0, 1)], spi_last_rise + 400.0);
+      reg_check(REG_STATUS, $sformatf("STATUS in host reset %0d", round + 1));
+      timer_kept($sformatf("in host reset %0d", round + 1));
+      reg_check(REG_CTX_SCHED + 7'(4 * eps[round % 2]), $sformatf("CTX_SCHED(%0d) in host reset %0d", eps[round % 2], round + 1));
       #(1000.0 * random_range(1, 3));
       reg_write(REG_CONTROL, 0);
       release_time = spi_last_rise;
@@ -1633,10 +1901,12 @@ module isb_tb;
       zero_before = zero_length_seen;
       granted_before = responses_granted;
       request(ep, release_time + 200.0);
+      reg_check(REG_STATUS, $sformatf("STATUS right after host reset %0d", round + 1));
       wait_response(zero_before, granted_before);
       if (model.cut_frames != cut_before + 1) begin
         fail($sformatf("host reset %0d cut no frame", round + 1));
       end
+      check_counters($sformatf("after host reset %0d", round + 1));
       host_stream_on = 1;
       #(1000.0 * random_range(4, 12));
     end
@@ -2250,77 +2520,29 @@ module isb_tb;
     bit [31:0] read_data;
     bit [31:0] expected;
     bit [31:0] mask;
-    bit [31:0] value;
-    int unlisted[$];
     int zero_before;
-    reg_expect(REG_ID, {16'h15B0, 8'd0, 8'(NUM_EP)}, "ID");
 
-    // reset values
-    reg_check(REG_CONTROL, "CONTROL");
-    reg_check(REG_STATUS, "STATUS");
-    reg_check(REG_CTX_BUSY, "CTX_BUSY");
-    reg_check(REG_BUF_ADDR, "BUF_ADDR");
-    reg_check(REG_JITTER_FLAGS, "JITTER_FLAGS");
-    check_counters("after reset");
-    for (int a = 7'h40; a < 7'h60; a++) begin
-      reg_check(7'(a), "context register after reset");
-    end
+    // reset values, every address
+    map_override.delete();
+    map_reset_check("after reset");
+    holding_reset_check(14'h2F00, "after reset");
 
-    // unlisted addresses
-    unlisted = '{7'h06, 7'h07, 7'h0F, 7'h13, 7'h1F, 7'h21, 7'h3F, 7'h60, 7'h61, 7'h62, 7'h63, 7'h7C, 7'h7F};
-    foreach (unlisted[i]) begin
-      reg_write(7'(unlisted[i]), 32'hFFFF_FFFF);
-      reg_expect(7'(unlisted[i]), 0, "unlisted address");
-    end
+    // fields, read-only and reserved bits
+    map_field_check();
 
-    // read-only registers
-    reg_write(REG_ID, 0);
-    reg_expect(REG_ID, {16'h15B0, 8'd0, 8'(NUM_EP)}, "ID after a write");
-    reg_write(REG_STATUS, 32'hFFFF_FFFF);
-    reg_check(REG_STATUS, "STATUS after a write");
-    reg_write(REG_CTX_BUSY, 32'hFFFF_FFFF);
-    reg_check(REG_CTX_BUSY, "CTX_BUSY after a write");
-    reg_write(REG_CTX_STATUS, 32'hFFFF_FFFF);
-    reg_check(REG_CTX_STATUS, "CTX_STATUS(0) after a write");
-
-    // read-write fields, each read right after its write
-    reg_write(REG_BUF_ADDR, 32'hFFFF_FFFF);
-    reg_check(REG_BUF_ADDR, "BUF_ADDR");
-    for (int e = 0; e < NUM_EP; e++) begin
-      reg_write(REG_CTX_SCHED + 7'(4 * e), random32());
-      reg_check(REG_CTX_SCHED + 7'(4 * e), $sformatf("CTX_SCHED(%0d)", e));
-      reg_write(REG_CTX_WINDOW + 7'(4 * e), random32());
-      reg_check(REG_CTX_WINDOW + 7'(4 * e), $sformatf("CTX_WINDOW(%0d)", e));
-      reg_write(REG_CTX_BASE + 7'(4 * e), {2'(random_range(0, 3)), 14'(random_range(1, 2047)), 2'(random_range(0, 3)), 14'(2048 * e)});
-      reg_check(REG_CTX_BASE + 7'(4 * e), $sformatf("CTX_BASE(%0d) right after its write", e));
-      wait_context_applied(e);
-      reg_check(REG_CTX_BASE + 7'(4 * e), $sformatf("CTX_BASE(%0d)", e));
-      reg_write(REG_CTX_STATUS + 7'(4 * e), random32());
-      reg_check(REG_CTX_STATUS + 7'(4 * e), $sformatf("CTX_STATUS(%0d) after a write", e));
-    end
-    spi_read_burst("with every context set");
-    for (int e = 0; e < NUM_EP; e++) begin
-      reg_write(REG_CTX_BASE + 7'(4 * e), 0);
-      reg_write(REG_CTX_WINDOW + 7'(4 * e), 32'h3FFF_0000);
-      reg_write(REG_CTX_SCHED + 7'(4 * e), 0);
-      wait_context_applied(e);
-    end
-
-    // contexts at and above NUM_EP
-    for (int e = NUM_EP; e < 8; e++) begin
-      for (int r = 0; r < 4; r++) begin
-        reg_write(REG_CTX_BASE + 7'(4 * e + r), 32'hFFFF_FFFF);
-        reg_expect(REG_CTX_BASE + 7'(4 * e + r), 0, $sformatf("register %0d of unknown context %0d", r, e));
-      end
-    end
-    reg_check(REG_CTX_BUSY, "CTX_BUSY after writes to unknown contexts");
-
-    // domain resets in STATUS
+    // CONTROL, one domain at a time
+    reg_write(REG_CONTROL, 1);
+    reg_expect(REG_CONTROL, 1, "CONTROL with the link reset");
+    reg_expect(REG_STATUS, 2, "STATUS with the link reset");
+    reg_write(REG_CONTROL, 2);
+    reg_expect(REG_CONTROL, 2, "CONTROL with the host reset");
+    reg_expect(REG_STATUS, 4, "STATUS with the host reset");
     reg_write(REG_CONTROL, 32'hFFFF_FFFF);
-    reg_check(REG_CONTROL, "CONTROL");
-    reg_check(REG_STATUS, "STATUS with both domains in reset");
+    reg_expect(REG_CONTROL, 3, "CONTROL with both resets");
+    reg_expect(REG_STATUS, 6, "STATUS with both domains in reset");
     reg_write(REG_CONTROL, 0);
-    reg_check(REG_STATUS, "STATUS after the domain resets");
+    reg_expect(REG_CONTROL, 0, "CONTROL after the domain resets");
+    reg_expect(REG_STATUS, 0, "STATUS after the domain resets");
 
     // buffer words with auto-increment
     reg_write(REG_BUF_ADDR, 14'h2000);
@@ -2386,6 +2608,28 @@ module isb_tb;
     reg_check(REG_ZERO_RESPONSES, "ZERO_RESPONSES after its write");
     reg_write(REG_REQUEST_DROPS, 32'hFFFF_FFFF);
     reg_check(REG_REQUEST_DROPS, "REQUEST_DROPS after its write");
+
+    // A 100-byte frame takes 14 words of this 40-word ring. The second frame
+    // skips four numbers, the third finds no room and the fourth, which has
+    // room, fails its CRC.
+    context_setup(1, 15000, 40, 0, 1);
+    void'(link_frame(1, 0, 100));
+    void'(link_frame(1, 5, 100));
+    void'(link_frame(1, 6, 200));
+    void'(link_frame(1, 7, 16, 0, 1));
+    wait_link_drained();
+    reg_expect(REG_SEQ_GAPS, 1, "SEQ_GAPS after a skipped number");
+    reg_expect(REG_OVERFLOW_DROPS, 1, "OVERFLOW_DROPS after a frame without room");
+    reg_expect(REG_CRC_ERRORS, 1, "CRC_ERRORS after a bad CRC");
+    reg_write(REG_SEQ_GAPS, 32'h0000_0001);
+    reg_write(REG_OVERFLOW_DROPS, 32'h8000_0000);
+    reg_write(REG_CRC_ERRORS, 32'h0000_FFFF);
+    reg_expect(REG_SEQ_GAPS, 0, "SEQ_GAPS after its write");
+    reg_expect(REG_OVERFLOW_DROPS, 0, "OVERFLOW_DROPS after its write");
+    reg_expect(REG_CRC_ERRORS, 0, "CRC_ERRORS after its write");
+    drain(1);
+    reg_write(REG_CTX_BASE + 4, 0);
+    wait_context_applied(1);
 
     // buffer access under traffic
     context_setup(0, 0, 3000, 0, 1);
@@ -3545,13 +3789,14 @@ module isb_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    map_build();
     rng.state = 32'h2545_F491 ^ seed;
     case (test_name)
       "itp": watchdog_limit = 9.5e6;
       "itp_intervals": watchdog_limit = 8.0e6;
       "host_cases": watchdog_limit = 2.0e6;
       "reconfig": watchdog_limit = 1.5e6;
-      "spi": watchdog_limit = 2.0e6;
+      "spi": watchdog_limit = 3.0e6;
       default: watchdog_limit = 1.0e6;
     endcase
     #0.5;
