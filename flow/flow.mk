@@ -29,7 +29,7 @@ CORE_SYNTH_INPUTS = rtl/*.v flow/isb_core/config.mk flow/isb_core/func.sdc flow/
 CORE_FLOORPLAN_INPUTS = $(addprefix flow/isb_core/,outline.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl tracks.tcl) \
   flow/isb_chip/pad_plan.tcl
 CORE_PLACE_INPUTS = $(addprefix flow/isb_core/,scan_chains.tcl place_checks.tcl io_cells.tcl legal_checks.tcl)
-CORE_CTS_INPUTS = $(addprefix flow/isb_core/,pre_cts.tcl gate_buffers.tcl htx_spine.tcl cts.tcl corner_slack.tcl)
+CORE_CTS_INPUTS = $(addprefix flow/isb_core/,pre_cts.tcl gate_buffers.tcl clock_regions.tcl htx_spine.tcl cts.tcl corner_slack.tcl)
 CORE_GRT_INPUTS = flow/isb_core/grt.tcl flow/isb_core/fastroute.tcl flow/isb_core/dont_touch_nets.tcl
 CORE_ROUTE_INPUTS = flow/isb_core/route.mk flow/isb_core/drt.tcl flow/isb_core/drt_antennas.tcl flow/isb_core/dont_touch_nets.tcl
 
@@ -140,7 +140,7 @@ isb_core-eco-parasitics: isb_core-route
 	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS)"
 
 isb_core-eco: isb_core-eco-parasitics
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
 	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \

@@ -198,6 +198,40 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 350
 $spine_input connect $spine_feed
 
+# Weak buffers in the trees
+#
+# repair_clock_nets sizes its repeaters for the wire alone, and one sg13g2_buf_2 drove a
+# single SPI register 186 um away at 160 ps of slew (typical corner) in isb_core-signoff-4,
+# over the 150 ps limit. Every buffer below sg13g2_buf_8 between a clock pin and its tree
+# becomes an sg13g2_buf_8.
+set weak {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach pin_name {CLK GATE_N} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal]} {
+                    set driver [$load getInst]
+                }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+            if {[$driver isDoNotTouch]} break
+            if {[regexp {sg13g2_buf_(1|2|4)$} [[$driver getMaster] getName]]} {
+                dict set weak [$driver getName] 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+foreach name [dict keys $weak] {
+    replace_cell [get_cells $name] sg13g2_buf_8
+}
+puts "weak clock buffers made sg13g2_buf_8: [dict size $weak]"
+
 # The tree has rewired the spine's root input, so the root is kept from repair only now,
 # like the rest of the spine.
 set_dont_touch [get_cells htx_spine_root]
@@ -233,7 +267,9 @@ repair_timing_helper -setup_margin 0.3
 unset_path_exceptions -to $forwarded_outputs
 
 # A repair buffer put in the closed middle of the central gap moves to a channel, up to
-# 630 um away (macros.tcl).
+# 630 um away (macros.tcl). Moving repair's buffers off the banks sideways here, as the
+# ECO does (off_banks.tcl), took core_clk at global route from -0.71 to -1.82 ns on the
+# same placement: paths that live in the channels then turn out to the column edge.
 detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,6 +10,7 @@ read_sdc $::env(CORE_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 source $::env(CORE_FLOW_DIR)/corner_slack.tcl
+source $::env(CORE_FLOW_DIR)/off_banks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -88,7 +89,15 @@ proc legalize {} {
             lappend locked $inst
         }
     }
-    # the closed middle of the central gap takes no cell (macros.tcl)
+    # New cells over a bank move sideways off it (off_banks.tcl), the SRAM pin buffers
+    # aside. The closed middle of the central gap takes no cell (macros.tcl).
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::eco_before [$inst getName]] && ![string match sram_buffer_* [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    puts "eco: [move_off_banks $added] of [llength $added] new cells moved off the banks"
     detailed_placement -max_displacement {1000 1000}
     foreach inst $locked {
         $inst setPlacementStatus PLACED

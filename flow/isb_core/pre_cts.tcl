@@ -1,5 +1,6 @@
 # Ahead of the clock tree
 source $::env(CORE_FLOW_DIR)/gate_buffers.tcl
+source $::env(CORE_FLOW_DIR)/clock_regions.tcl
 source $::env(CORE_FLOW_DIR)/htx_spine.tcl
 
 # The test-clock muxes stay single. The tree builder clones a non-buffer cell whose

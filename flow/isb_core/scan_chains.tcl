@@ -102,7 +102,7 @@ foreach group $group_order {
         set key [lindex $centre 2]
         set members [lsort -integer -index 0 [lsort -real -index 1 [dict get $branches $key]]]
         foreach member $members {
-            lappend sequence [list [lindex $member 2] $group]
+            lappend sequence [list [lindex $member 2] $group [lindex $key 1]]
         }
     }
 }
@@ -115,10 +115,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $sequence $first $last]
 
-    # a synchronizer's first stage moves away from the chain's end
+    # The chain ends on a register of its last group that no clock gate feeds and that
+    # is no synchronizer's first stage (which may drive nothing but the next stage).
+    # scan_out is timed in func too, where its register must be clocked near the mean
+    # of the port registers: chain 2 of isb_core-signoff-4 ended on a bank data register
+    # whose gated tree clocked it 1.09 ns after that mean.
     set end [expr {[llength $members] - 1}]
-    while {[regexp {(sync|rst)_stage1} [[lindex $members $end 0] getName]]} {
+    set last_group [lindex $members $end 1]
+    while {$end >= 0 && ([lindex $members $end 1] ne $last_group
+            || [lindex $members $end 2] ne "ungated"
+            || [regexp {(sync|rst)_stage1} [[lindex $members $end 0] getName]])} {
         incr end -1
+    }
+    if {$end < 0} {
+        error "scan: chain $chain has no ungated register in its last group $last_group"
     }
     set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
     lappend chains $members
