@@ -94,9 +94,15 @@ module isb_tb;
     end
   end
 
+  // lrx_clk_hold stops lrx_clk low at the end of its current period
+  bit lrx_clk_hold = 0;
+
   initial begin
     #3.71;
     forever begin
+      while (lrx_clk_hold) begin
+        #(LINK_PERIOD);
+      end
       lrx_clk = 1;
       #(LINK_PERIOD / 2.0);
       lrx_clk = 0;
@@ -157,6 +163,7 @@ module isb_tb;
 
   link_entry_t link_queue[$];
   bit link_garbage = 0;
+  int link_skip_words = 0;
   int link_next_tag = 0;
   int link_starts = 0;
   int link_start_ep = -1;
@@ -196,7 +203,9 @@ module isb_tb;
       #0.5;
       lrx_data = word.data[31:16];
       lrx_ctl = word.code_high;
-      if (rst_n) begin
+      if (rst_n && link_skip_words > 0) begin
+        link_skip_words--;
+      end else if (rst_n) begin
         model.link_word(word.code_low, word.code_high, word.data, $realtime);
       end
       if (taken && word.code_low == CODE_END) begin
@@ -1655,6 +1664,34 @@ module isb_tb;
     end
   end
 
+  // The link reset ends while lrx_clk is stopped, and a 64-byte frame for
+  // context 0 follows lead_idles idle words as the clock starts again. The lrx
+  // side leaves reset at the second rising edge, so a word launched at the
+  // first edge was launched in reset and is ignored. A frame that starts there
+  // leaves stray words and one FRAME_ERRORS count, and one that starts at the
+  // second edge is stored.
+  task automatic link_restart_case(int lead_idles);
+    int tag;
+    int errors_before;
+    reg_write(REG_CONTROL, 1);
+    lrx_clk_hold = 1;
+    reg_write(REG_CONTROL, 0);
+    #300;
+    errors_before = model.frame_errors;
+    link_idle(lead_idles);
+    tag = link_frame_next(0, 64);
+    link_skip_words = 1;
+    lrx_clk_hold = 0;
+    while (!tag_end_time.exists(tag)) begin
+      #20;
+    end
+    #(COMMIT_MAX_NS);
+    if (model.frame_errors != errors_before + ((lead_idles == 0) ? 1 : 0)) begin
+      fail("bench: link restart case left an unexpected frame error count");
+    end
+    check_counters($sformatf("after a frame %0d words into a link clock restart", lead_idles));
+  endtask
+
   task automatic test_resets();
     int rises;
     int cut_before;
@@ -1727,6 +1764,14 @@ module isb_tb;
     if (model.ctx[0].frames.size() == 0 && model.frames_sent == 0) begin
       fail("bench: no traffic");
     end
+
+    // link reset released with lrx_clk stopped
+    stream_on = 0;
+    wait_link_drained();
+    link_restart_case(0);
+    link_restart_case(1);
+    stream_on = 1;
+    #5000;
 
     // host reset mid-burst
     wait_burst_start(3);
