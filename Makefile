@@ -109,14 +109,19 @@ views: isb_core-views isb_chip-gds
 	mkdir -p $(VIEWS)
 	cp $(CORE_VIEWS_DIR)/isb_core.lef $(CORE_VIEWS_DIR)/isb_core_slow.lib $(CORE_VIEWS_DIR)/isb_core_typ.lib \
 	  $(CORE_VIEWS_DIR)/isb_core_fast.lib $(VIEWS)/
-	for stem in gds v spef; do \
+	for stem in gds v; do \
 	  cp $(CORE_RESULTS)/6_final.$$stem $(VIEWS)/isb_core.$$stem || exit 1; \
 	done
+	cp $(CORE_VIEWS_DIR)/isb_core_slow.spef $(CORE_VIEWS_DIR)/isb_core_typ.spef \
+	  $(CORE_VIEWS_DIR)/isb_core_fast.spef $(VIEWS)/
 	cp flow/isb_core/func.sdc $(VIEWS)/isb_core.sdc
 	cp flow/isb_core/shift.sdc $(VIEWS)/isb_core_shift.sdc
-	for stem in gds v spef; do \
+	for stem in gds v; do \
 	  cp $(CHIP_RESULTS)/6_final.$$stem $(VIEWS)/isb_chip.$$stem || exit 1; \
 	done
+	cp $(CHIP_RESULTS)/6_final_slow.spef $(VIEWS)/isb_chip_slow.spef
+	cp $(CHIP_RESULTS)/6_final.spef $(VIEWS)/isb_chip_typ.spef
+	cp $(CHIP_RESULTS)/6_final_fast.spef $(VIEWS)/isb_chip_fast.spef
 	cp flow/isb_chip/func.sdc $(VIEWS)/isb_chip.sdc
 	cp flow/isb_chip/shift.sdc $(VIEWS)/isb_chip_shift.sdc
 	ls -l $(VIEWS)

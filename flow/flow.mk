@@ -151,15 +151,20 @@ isb_core-final: isb_core-eco
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and
-# a timing view for each corner, each corner in an OpenROAD session of its own.
+# a timing view for each corner, each corner in an OpenROAD session of its own. The
+# parasitics of each corner are the ECO's extraction of the final database with
+# sign-off's capacitance unit for that corner (eco.tcl); the nominal file is typical's.
 CORE_VIEWS_DIR = $(CORE_WORK)/views
 isb_core-views: isb_core-final
 	mkdir -p $(CORE_VIEWS_DIR)
+	cp $(CORE_RESULTS)/5_4_eco_slow.spef $(CORE_VIEWS_DIR)/isb_core_slow.spef
+	cp $(CORE_RESULTS)/5_4_eco.spef $(CORE_VIEWS_DIR)/isb_core_typ.spef
+	cp $(CORE_RESULTS)/5_4_eco_fast.spef $(CORE_VIEWS_DIR)/isb_core_fast.spef
 	CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_LEF=$(CORE_VIEWS_DIR)/isb_core.lef \
 	  STDCELL_LEF=$(PLATFORM_LEFS)/sg13g2_stdcell.lef \
 	  openroad -no_init -no_splash -exit flow/isb_core/abstract.tcl
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_SPEF=$(CORE_RESULTS)/6_final.spef \
+	  VIEW_CORNER=$$corner CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_SPEF=$(CORE_VIEWS_DIR)/isb_core_$$corner.spef \
 	    SRAM_LIB_DIR=$(CORE_WORK)/lib VIEW_DIR=$(CORE_VIEWS_DIR) CORE_FLOW_DIR=$(CURDIR)/flow/isb_core \
 	    openroad -no_init -no_splash -exit flow/isb_core/views.tcl || exit 1; \
 	done
