@@ -10,10 +10,10 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-eco-4.png)
+![isb_core routed](runs/isb_core-eco-6.png)
 
-*isb_core after the timing ECO of the fifth pass (run isb_core-eco-4,
-commit 8a75e7f): two columns of four banks with the channels between their
+*isb_core after the timing ECO of the sixth pass (run isb_core-eco-6,
+commit 53e9726): two columns of four banks with the channels between their
 pin edges, logic in the west and east columns, the middle of the central gap
 blocked (hatched), the keep-out at the southeast corner, and the fill of
 decap cells around the logic. The chip is in runs/isb_chip-signoff-4.png.*
@@ -32,7 +32,16 @@ on setup at slow (-3.131 ns, where the ECO's repeaters were legalized into
 the channels between bank rows and routed around the banks), on the slew and
 load of the same nets, on two clock items (a chain-end register on a bank's
 gated tree at a timed port, and one SPI clock pin at 160 ps), and on the htx
-window (-0.054/-0.052 ns at slow). The chip around it passes 26 checks
+window (-0.054/-0.052 ns at slow). The sixth pass, at commit 53e9726 (same RTL), builds core_clk's registers as
+one tree per region that the banks separate, ends the scan chains on ungated
+registers and moves the ECO's new cells off the banks; its sign-off with
+`--release` (isb_core-signoff-5) again passes 26 checks and fails on setup at
+slow (-1.804 ns over 127 endpoints, launched by the south channel's tree,
+which the routed top tree reaches 0.9 to 1.25 ns late), the slew and load of
+15 and 4 pins, port skew (0.843 ns at chain 3's first register) and the htx
+window (-0.043/-0.075 ns); the SPI clock pin slew is met
+(runs/isb_core-signoff-5.rst, runs/isb_core-cts-regions.rst). The chip was
+not rebuilt on it. The chip around the fifth pass's block passes 26 checks
 without DRC (isb_chip-signoff-4); its DRC ran alone with swap and was stopped unfinished after 98 minutes, the density deck passing (isb_chip-drc-4). What
 still fails stands in signoff/pending, a row each with its figure and the run
 that gave it.
@@ -67,12 +76,12 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 | cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 51,303 placed | isb_core-signoff-4 |
 | core utilization | 53% | 53.00% synthesized (`make utilization`), 57.0% placed after the ECO | isb_core-signoff-4 |
 | line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-4, isb_chip-signoff-4 |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 19 of 20 (93.3%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-4, isb_chip-signoff-4 |
-| setup, func, slow, sign-off parasitics | no violation | -3.131 ns over 166 endpoints (the ECO's repeater nets routed around the banks); typical +0.036 ns, fast +0.097 ns; shift +1.342 ns | isb_core-signoff-4 (8a75e7f) |
-| hold, both modes | no violation | met at every corner outside the htx window (func fast +0.025 ns, shift fast +0.025 ns) | isb_core-signoff-4 |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.054 ns setup, -0.052 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-4, isb_core-htx-structures |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-5 (53e9726 with the bench of 1a2fe47), isb_chip-signoff-4 |
+| setup, func, slow, sign-off parasitics | no violation | -1.804 ns over 127 endpoints (south channel tree late, detoured repeaters); fast +4.973 ns by the ECO's extraction; shift met | isb_core-signoff-5 (53e9726); -3.131 ns in isb_core-signoff-4 |
+| hold, both modes | no violation | met at every corner outside the htx window (fast +0.022 ns by the ECO's extraction) | isb_core-signoff-5 |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.043 ns setup, -0.075 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-5, isb_core-htx-structures |
 | htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.125 ns setup, -0.110 ns hold at slow and -0.004 ns setup at typical through the timing model; flat timing -0.051 / -0.049 ns at slow; met at fast | isb_chip-signoff-4, `make flat-timing` on it |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout met; clock pin slew 160.2 ps at one SPI register (1 of 6,814 pins); port skew 1.091 ns at a chain-end bank register | isb_core-signoff-4 |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.843 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-5 |
 | static IR drop | 2% in isb_core, 1% from pads | isb_core 0.832% (VSS), 0.221% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-4, isb_chip-signoff-4 |
 | DRC | clean | isb_core: no marker under the kit's main rules, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-4, isb_chip-drc-4 |
 | LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS waits for isb_core | isb_core-signoff-4, isb_chip-signoff-4 |
@@ -110,9 +119,11 @@ placement by regions, which this placer does not hold.
 
 Known weaknesses:
 
-- Three mutants survive at `isb_core` that no test at the pins provokes:
-  `u_lrx_capture.live` without reset, `rst_n && host_run` stuck at 1 in
-  clk_rst.v line 64, and `u_frame_rx.request_last` without reset. At
+- Two mutants survive at `isb_core` that no test at the pins provokes:
+  `rst_n && host_run` stuck at 1 in clk_rst.v line 64 (the synchronizer it
+  feeds is cleared by the same term) and `u_frame_rx.request_last` without
+  reset (read only with `w_req_valid`, which is loaded with it).
+  `u_lrx_capture.live` without reset is now caught by the chip test resets. At
   `isb_chip`: the SPI toggle synchronizer's first stage inverted, the
   condition `(bit_count == 6'd39) && !command_read` stuck at 1 (spi_slave.v
   line 74), neither provokable at the pins at 20 MHz, and `itp_valid`
@@ -179,8 +190,10 @@ with its antenna rounds 24 min (8 threads), the ECO stage 88 min of its
 120-minute limit, and the sign-off of `isb_core` 56 min, most of it in the
 routing check and DRC (isb_core-grt-5, isb_core-eco-4, isb_core-signoff-4).
 `make views` gathers the hand-off views in build/views: each level's GDS,
-netlist, SPEF and its func and shift SDCs, and `isb_core`'s LEF and Liberty
-for the slow, typical and fast corners.
+netlist, SPEF for the slow, typical and fast corners and its func and shift
+SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
+pads-doc` writes the pad table of doc/pads.rst; doc/integration.rst holds the
+integration notes.
 Flow stages rerun only when the content of their inputs changes
 (scripts/stage.sh), so build/ can be kept between checkouts.
 
