@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -146,8 +146,22 @@ isb_core-eco: isb_core-eco-parasitics
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	    test -f $(CORE_RESULTS)/5_4_eco.odb; cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
 
-isb_core-final: isb_core-eco
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco" \
+# A second round on the first round's result, with the first round's own extraction
+# (sign-off's rules and capacitance units, eco.tcl): the first round repairs on
+# estimates for every net it changes, and routed, those nets came out slower
+# (isb_core-eco-6: +0.300 ns by its estimate, -1.804 ns routed). Its SPEF is the one
+# the views carry.
+ECO_LAST = 5_4_eco2
+isb_core-eco2: isb_core-eco
+	scripts/stage.sh isb_core-eco2 "build/stamps/isb_core-eco flow/isb_core/eco.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO_LAST) \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/5_4_eco_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/5_4_eco_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
+	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
+
+isb_core-final: isb_core-eco2
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco2" \
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and
@@ -157,9 +171,9 @@ isb_core-final: isb_core-eco
 CORE_VIEWS_DIR = $(CORE_WORK)/views
 isb_core-views: isb_core-final
 	mkdir -p $(CORE_VIEWS_DIR)
-	cp $(CORE_RESULTS)/5_4_eco_slow.spef $(CORE_VIEWS_DIR)/isb_core_slow.spef
-	cp $(CORE_RESULTS)/5_4_eco.spef $(CORE_VIEWS_DIR)/isb_core_typ.spef
-	cp $(CORE_RESULTS)/5_4_eco_fast.spef $(CORE_VIEWS_DIR)/isb_core_fast.spef
+	cp $(CORE_RESULTS)/$(ECO_LAST)_slow.spef $(CORE_VIEWS_DIR)/isb_core_slow.spef
+	cp $(CORE_RESULTS)/$(ECO_LAST).spef $(CORE_VIEWS_DIR)/isb_core_typ.spef
+	cp $(CORE_RESULTS)/$(ECO_LAST)_fast.spef $(CORE_VIEWS_DIR)/isb_core_fast.spef
 	CORE_ODB=$(CORE_RESULTS)/6_final.odb CORE_LEF=$(CORE_VIEWS_DIR)/isb_core.lef \
 	  STDCELL_LEF=$(PLATFORM_LEFS)/sg13g2_stdcell.lef \
 	  openroad -no_init -no_splash -exit flow/isb_core/abstract.tcl

@@ -5,7 +5,17 @@
 # wires and is routed again; the rest of the routing stays.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The ECO runs in rounds: the first on the routed database (5_3_fillcell) with sign-off's
+# parasitics of it, a later one on an earlier round's result with that round's own
+# extraction (ECO_INPUT, ECO_OUTPUT and ECO_SPEF_SLOW/ECO_SPEF_FAST name them).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_3_fillcell"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_4_eco"}]
+read_db $::env(RESULTS_DIR)/$eco_input.odb
+# The fill goes first, before any parasitics are read: a later round's input holds
+# the decap cells of the earlier round, tied to the supplies, and removing them after
+# the files were read left the estimator with changed nets, on which the first
+# inserted buffer stopped (EST-0104).
+remove_fillers
 read_sdc $::env(CORE_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -15,11 +25,14 @@ source $::env(CORE_FLOW_DIR)/off_banks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
-    error "eco: ECO_SPEF_DIR names no folder of sign-off parasitics"
+if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    set signoff_spef [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
+} elseif {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set signoff_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
+        fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
+} else {
+    error "eco: neither ECO_SPEF_DIR nor ECO_SPEF_SLOW and ECO_SPEF_FAST name parasitics"
 }
-set signoff_spef [dict create slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
-    fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef]
 
 proc loads_of {net} {
     set count 0
@@ -151,7 +164,7 @@ dict for {scene spef} $signoff_spef {
 }
 set missing [unannotated_nets]
 if {[llength $missing] > 0} {
-    error "eco: sign-off's parasitics leave [llength $missing] loaded nets of 5_3_fillcell.odb\
+    error "eco: sign-off's parasitics leave [llength $missing] loaded nets of $eco_input.odb\
         without parasitics (first [lindex $missing 0]), so they describe another database"
 }
 estimate_parasitics -placement
@@ -196,7 +209,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $clock_cells] clock tree cells held in place"
 
-remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
@@ -449,7 +461,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $tied supply pins of dont_touch cells connected"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antenna rounds as after detailed routing (drt_antennas.tcl), with the same fill. The
 # global router saves the diode nets' guides marked congested, since the incremental
@@ -497,11 +509,11 @@ for {set round 1} {$round <= 2} {incr round} {
     global_connect
     check_placement -verbose
     unmark_congested_guides
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc_antenna_$round.rpt \
+    detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc_antenna_$round.rpt \
         -droute_end_iter 64 -verbose 1
 }
 hold_dont_touch_nets eco
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_output}_antennas.log
 set decaps 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
@@ -514,14 +526,14 @@ puts "eco: $decaps decap cells in the fill"
 # into paths with turns, which drops the router's minimum-area patches (40,830 M2.d to
 # M4.d markers at the first pass's DRC), and the router reads a turn into an extended
 # point as a diagonal wire (DRT-1010 at the SRAM pins).
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$eco_output.odb
 
 # Extraction as sign-off makes it: the kit's rules, nominal capacitance at typical, and
 # at each other corner the capacitance unit of sign-off's own file for it (1.12 pF at
 # slow, 0.88 pF at fast). Read as nominal, the slow corner was 11% light.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/$eco_output.spef
 
 dict for {scene reference} $signoff_spef {
     set file [open $reference]
@@ -530,8 +542,8 @@ dict for {scene reference} $signoff_spef {
     if {![regexp {^\*C_UNIT\s} $line]} {
         error "eco: $reference gives no capacitance unit"
     }
-    set scaled $::env(RESULTS_DIR)/5_4_eco_$scene.spef
-    set nominal [open $::env(RESULTS_DIR)/5_4_eco.spef]
+    set scaled $::env(RESULTS_DIR)/${eco_output}_$scene.spef
+    set nominal [open $::env(RESULTS_DIR)/$eco_output.spef]
     set out [open $scaled w]
     while {[gets $nominal text] >= 0} {
         if {[regexp {^\*C_UNIT\s} $text]} {
