@@ -684,8 +684,22 @@ registers lie on both sides of a bank, the builder moves the branch points off
 the SRAM into the central gap, and the last buffers end up to 1.5 mm from
 their registers. These buffers are moved back to their registers, and the wire
 left above them gets a repeater at least every 350 um. Fanout and clock slew
-are read in the run record after the tree and again at sign-off. Fanout and
-clock slew are read in the run record after the tree and again at sign-off.
+are read in the run record after the tree and again at sign-off.
+
+core_clk's ungated registers stand in four places that the banks separate:
+the west and east logic columns and the north and south channels. Each
+region's registers hang behind an sg13g2_buf_8 of their own, so the builder
+builds one tree per region inside it and balances the four from core_clk;
+built as one tree, a branch could end on the far side of the array
+(runs/isb_core-cts-regions.rst). core_clk enters at the north edge and comes
+down the central gap into the north channel; the south channel's buffer is
+fed from there by a trunk straight down the gap between the middle rows, an
+sg13g2_buf_16 driving one 1.27 mm net that tree building and clock-net repair
+leave alone. Left to the builder, that branch went round the east column's
+edge, about 2.9 mm, and clocked the south channel 0.4 to 0.5 ns late by
+global-route estimate and up to 1.1 ns late routed
+(runs/isb_core-south-trunk.rst). ``scripts/region_latency.tcl`` reports the
+latency of each region.
 
 Pads
 ----

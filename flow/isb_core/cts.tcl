@@ -194,9 +194,40 @@ puts "leaf drivers moved to their registers: $moved_leaves"
 set spine_input [[odb::dbBlock_findInst $block htx_spine_root] findITerm A]
 set spine_feed [$spine_input getNet]
 $spine_input disconnect
+# core_clk's trunk to the south channel (clock_regions.tcl) is one net of 1.27 mm, which
+# repair would cut into repeaters in the gap, where there are no rows. The south buffer
+# (and its twin, if it was split) is cut from the trunk as the spine's root is, and its
+# tree is repaired as a clock of its own meanwhile.
+set trunk [$block findInst core_clk_south_trunk]
+if {$trunk eq "NULL"} {
+    error "cts: core_clk's south trunk is gone"
+}
+set trunk_net [[$trunk findITerm X] getNet]
+set trunk_loads {}
+foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend trunk_loads $iterm
+    }
+}
+set south_roots {}
+foreach iterm $trunk_loads {
+    $iterm disconnect
+    lappend south_roots [get_pins [[$iterm getInst] getName]/X]
+}
+create_clock -name core_clk_south_repair -period [get_property [get_clocks core_clk] period] $south_roots
+set_propagated_clock [get_clocks core_clk_south_repair]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 350
+delete_clock [get_clocks core_clk_south_repair]
+foreach iterm $trunk_loads {
+    $iterm connect $trunk_net
+}
 $spine_input connect $spine_feed
+
+# core_clk's trunk is kept as built from here on, as the spine is; the tree has rewired
+# its buffer's input.
+$trunk setDoNotTouch 1
+$trunk_net setDoNotTouch 1
 
 # Weak buffers in the trees
 #

@@ -416,6 +416,10 @@ foreach net $spine_nets {
     lappend skipped [$net getName]
     $net setDoNotTouch 1
 }
+# with core_clk's trunk to the south channel (clock_regions.tcl)
+if {[info exists ::clock_trunk_nets]} {
+    lappend skipped {*}$::clock_trunk_nets
+}
 set_cts_config -skip_nets $skipped
 foreach inst [concat $root $splitters $heads $repeaters $leaves $inverters] {
     $inst setPlacementStatus FIRM
