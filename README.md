@@ -10,10 +10,10 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-eco-6.png)
+![isb_core routed](runs/isb_core-eco2-6.png)
 
-*isb_core after the timing ECO of the sixth pass (run isb_core-eco-6,
-commit 53e9726): two columns of four banks with the channels between their
+*isb_core after the second ECO round of the sixth pass (run isb_core-eco2-6,
+commit 7c12760): two columns of four banks with the channels between their
 pin edges, logic in the west and east columns, the middle of the central gap
 blocked (hatched), the keep-out at the southeast corner, and the fill of
 decap cells around the logic. The chip is in runs/isb_chip-signoff-4.png.*
@@ -24,27 +24,27 @@ runs/signoff.csv holds. The second pass's failures (isb_core-signoff-2,
 isb_chip-signoff-2, commit 524369b) led to the revision of the specification
 (the plan's section on the revision after the first full pass, reviewed in
 doc/design_review.rst rows 20 to 32) and to the RTL, flow and test changes
-since. The fifth pass, at commit 8a75e7f, rebuilt `isb_core` from synthesis
-(isb_core-grt-5, isb_core-eco-4) and signed it off in isb_core-signoff-4: 26
-checks pass, among them hold in both modes at every corner, the shift-mode
-outputs, the grid, IR (0.832%), the die area, DRC, LVS and routing. It fails
-on setup at slow (-3.131 ns, where the ECO's repeaters were legalized into
-the channels between bank rows and routed around the banks), on the slew and
-load of the same nets, on two clock items (a chain-end register on a bank's
-gated tree at a timed port, and one SPI clock pin at 160 ps), and on the htx
-window (-0.054/-0.052 ns at slow). The sixth pass, at commit 53e9726 (same RTL), builds core_clk's registers as
-one tree per region that the banks separate, ends the scan chains on ungated
-registers and moves the ECO's new cells off the banks; its sign-off with
-`--release` (isb_core-signoff-5) again passes 26 checks and fails on setup at
-slow (-1.804 ns over 127 endpoints, launched by the south channel's tree,
-which the routed top tree reaches 0.9 to 1.25 ns late), the slew and load of
-15 and 4 pins, port skew (0.843 ns at chain 3's first register) and the htx
-window (-0.043/-0.075 ns); the SPI clock pin slew is met
-(runs/isb_core-signoff-5.rst, runs/isb_core-cts-regions.rst). The chip was
-not rebuilt on it. The chip around the fifth pass's block passes 26 checks
-without DRC (isb_chip-signoff-4); its DRC ran alone with swap and was stopped unfinished after 98 minutes, the density deck passing (isb_chip-drc-4). What
-still fails stands in signoff/pending, a row each with its figure and the run
-that gave it.
+since. The latest sign-off is the sixth pass (placement and trees of 53e9726:
+core_clk's registers on one tree per region, chain ends on ungated
+registers) with the ECO in two rounds (commit 7c12760, runs/isb_core-eco2-6.rst):
+isb_core-signoff-6, run with `--release`, passes 25 checks, among them hold in
+both modes at every corner, slew and load, DRC, LVS, routing, IR and the grid,
+and fails on setup at slow by 0.011 ns at one endpoint (-1.804 ns over 127
+after one ECO round, isb_core-signoff-5), on the htx window (-0.042 / -0.073
+ns at slow), on port skew (0.837 ns at chain 3's first register) and on its
+record. The chip around it (isb_chip-signoff-6, without DRC) passes 25
+checks and LVS with isb_core inside, and misses the htx window at its pins
+(-0.100 / -0.102 ns at slow) and spi_miso in shift (-0.922 ns through
+isb_core's timing model; the flat timing in shift passes). Flat timing at
+slow in func misses only the htx window (runs/isb_core-signoff-6.rst). HEAD
+adds a trunk that feeds the south channel's register tree straight down the
+central gap (23782d3): by global-route estimate the south channel's registers
+are no longer the late ones, and the routed database before the ECO is at
+-0.829 ns against -1.551 ns (runs/isb_core-south-trunk.rst); that pass has not
+been through the ECO and sign-off. The chip's DRC ran alone with swap in the
+fifth pass and was stopped unfinished after 98 minutes, the density deck
+passing (isb_chip-drc-4). What still fails stands in signoff/pending, a row
+each with its figure and the run that gave it.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
 the second pass's reports and failing tests gave reasons for: the register
@@ -73,20 +73,21 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 51,303 placed | isb_core-signoff-4 |
-| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.0% placed after the ECO | isb_core-signoff-4 |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-4, isb_chip-signoff-4 |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-5 (53e9726 with the bench of 1a2fe47), isb_chip-signoff-4 |
-| setup, func, slow, sign-off parasitics | no violation | -1.804 ns over 127 endpoints (south channel tree late, detoured repeaters); fast +4.973 ns by the ECO's extraction; shift met | isb_core-signoff-5 (53e9726); -3.131 ns in isb_core-signoff-4 |
-| hold, both modes | no violation | met at every corner outside the htx window (fast +0.022 ns by the ECO's extraction) | isb_core-signoff-5 |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.043 ns setup, -0.075 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-5, isb_core-htx-structures |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.125 ns setup, -0.110 ns hold at slow and -0.004 ns setup at typical through the timing model; flat timing -0.051 / -0.049 ns at slow; met at fast | isb_chip-signoff-4, `make flat-timing` on it |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.843 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-5 |
-| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.832% (VSS), 0.221% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-4, isb_chip-signoff-4 |
-| DRC | clean | isb_core: no marker under the kit's main rules, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-4, isb_chip-drc-4 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS waits for isb_core | isb_core-signoff-4, isb_chip-signoff-4 |
-| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,184 limits at slow); the tree no longer clones the SPI clock mux | `make scan-sim` on isb_core-eco-4 with isb_core-signoff-4's parasitics |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) | isb_core-signoff-4 and isb_chip-signoff-4 |
+| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 50,263 placed | isb_core-signoff-6 (7c12760) |
+| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.39% placed after the ECO | isb_core-signoff-6 |
+| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-6, isb_chip-signoff-6 (7c12760) |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-6, isb_chip-signoff-6 |
+| setup, func, slow, sign-off parasitics | no violation | -0.011 ns at one endpoint of 14,277 after two ECO rounds; shift met (+1.480 ns); typical and fast met | isb_core-signoff-6 (7c12760); -1.804 ns after one round in isb_core-signoff-5 |
+| hold, both modes | no violation | met at every corner outside the htx window (fast +0.093 ns) | isb_core-signoff-6 |
+| slew and load | within sign-off's limits | met | isb_core-signoff-6 (15 slew and 4 load misses in isb_core-signoff-5) |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.042 ns setup, -0.073 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-6, isb_core-htx-structures |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.100 ns setup, -0.102 ns hold at slow through the timing model; flat timing -0.039 / -0.051 ns at slow; met at fast | isb_chip-signoff-6, `make flat-timing` on it |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.837 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-6 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.652% (VSS), 0.169% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-6, isb_chip-signoff-6 |
+| DRC | clean | isb_core: passes, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-6, isb_chip-drc-4 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-6, isb_chip-signoff-6 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers; the scan shift simulation of the final netlist with sign-off's delays: see runs/isb_core-signoff-6.rst | `make scan-sim` on isb_core-signoff-6 |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-6 and isb_chip-signoff-6 |
 
 Figures marked as runs name the record under runs/.
 
@@ -100,22 +101,24 @@ both levels with coverage and mutants in CI; the four-state simulation; scan
 stitching; the timing model of `isb_core` with its forwarded clocks and shift
 arcs; the tree stage (gate buffers, fanout 8, matched htx spine, test-clock
 muxes kept single and without delay chains); global and detailed routing
-without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-4)
-hold in both modes, the shift-mode outputs, the grid, IR, the die area, the
-crossings, DRC, LVS and routing; at the chip, 26 checks without DRC
-(isb_chip-signoff-4); flat timing in shift and at the fast corner, the IR
-split and utilization (`make flat-timing`, `make ir-levels`, `make
-utilization`); the chip's square die and its fill as cell arrays.
+without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-6)
+hold in both modes, setup in shift, slew and load, the shift-mode outputs, the
+grid, IR, the die area, the crossings, DRC, LVS and routing; at the chip, 25
+checks without DRC and LVS with `isb_core` inside (isb_chip-signoff-6); flat
+timing in shift and at the fast corner, the IR split and utilization (`make
+flat-timing`, `make ir-levels`, `make utilization`); the per-bank report;
+the chip's square die and its fill as cell arrays.
 
-Open, each a row in signoff/pending: setup at slow with the slew and load
-misses of the same nets, where the ECO's repeaters, legalized into the
-channels between bank rows, were routed around the banks (isb_core-eco-4 and
-the study isb_core-eco-5-study); the port skew of a chain-end register on a
-bank's gated tree and one SPI clock pin at 160 ps (isb_core-signoff-4); the
-htx window at the partition's and the chip's pins (three structures tried,
-the best -0.045 ns at slow by estimate); the chip's DRC, LVS and levels;
-flat timing at slow in func, which follows setup and the htx window; unit
-placement by regions, which this placer does not hold.
+Open, each a row in signoff/pending: setup at slow by 0.011 ns at one
+endpoint (isb_core-signoff-6; the trunk of 23782d3 is meant to close it and
+has not reached sign-off); the port skew of chain 3's first register, a bank
+data register behind scan_in; the htx window at the partition's and the
+chip's pins (three structures tried, the best -0.045 ns at slow by
+estimate), which is also all that flat timing misses at slow in func;
+spi_miso in shift at the chip pins through isb_core's timing model (-0.922
+ns), where isb_core's shift budget leaves out the core_clk input pad; the
+chip's DRC and levels; unit placement by regions, which this placer does not
+hold.
 
 Known weaknesses:
 
@@ -129,11 +132,20 @@ Known weaknesses:
   line 74), neither provokable at the pins at 20 MHz, and `itp_valid`
   inverted in the scheduler's capture (scheduler.v line 134), which the
   stable holding register hides.
-- The ECO's repair works on placement estimates, which read nets that must
-  route around the SRAM banks short: a repeater net routed at 1.046 pF for
-  pins 485 um apart (isb_core-eco-4). Its incremental route leaves any
-  overflow to the detailed router, and the antenna rounds rewrite the diode
-  nets' guides without their congestion mark.
+- The ECO's repair works on placement estimates for the nets it changes,
+  which read nets that must route around the SRAM banks short: a repeater
+  net routed at 1.046 pF for pins 485 um apart (isb_core-eco-4). The second
+  round repairs on the first round's extraction, but its own changes are
+  estimated again. Its incremental route leaves any overflow to the detailed
+  router, and the antenna rounds rewrite the diode nets' guides without their
+  congestion mark; one detailed-routing worker of a second round's antenna
+  round took 35 minutes.
+- isb_core's port budgets count from the clock at its port, so the outputs'
+  budgets leave out the clock's input pad (0.775 ns at slow for core_clk); in
+  shift this made spi_miso's budget 0.98 ns looser than the chip's pads allow.
+- The flow's stage stamps hash the inputs with their paths, and the chip's
+  stages name absolute paths, so a checkout at another path runs the chip's
+  stages again.
 - Timing-driven placement stops on an STA assertion in
   Rebuffer::fullyRebuffer on this netlist when it keeps a repair or weights
   nets a second time, so it weights them once, virtually (isb_core-grt-5).
@@ -179,7 +191,7 @@ the twelve runs of `make test`. `make shift-crossings` lists the paths
 between test-mode trees in shift mode on the routed database.
 
 `make signoff` rebuilds both levels from the sources (synthesis, floorplan,
-placement, tree, routes, ECO, final, GDS, views, the chip) and runs `signoff`
+placement, tree, routes, the ECO in two rounds, final, GDS, views, the chip) and runs `signoff`
 on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
@@ -187,8 +199,9 @@ report, utilization and the IR split, and `project-checks-bad` for their
 failing cases). On the current design, from an empty build folder, synthesis
 to global route of `isb_core` took about 15 min (4 threads), detailed route
 with its antenna rounds 24 min (8 threads), the ECO stage 88 min of its
-120-minute limit, and the sign-off of `isb_core` 56 min, most of it in the
-routing check and DRC (isb_core-grt-5, isb_core-eco-4, isb_core-signoff-4).
+120-minute limit (isb_core-grt-5, isb_core-eco-4), its second round 101 min
+with another flow on the machine (isb_core-eco2-6), and the sign-off of
+`isb_core` 47 min, most of it in the routing check (isb_core-signoff-6).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
