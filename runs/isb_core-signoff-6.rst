@@ -65,7 +65,17 @@ Project checks on these runs::
     PASS utilization: 53.00% (target 53 +/- 3%)
     IR drop across levels: PASS
     SCAN PASS kit cell models shift
+    slow_1p08V_125C: SCAN PASS timing checks: 125188 limits in 43250 monitors, no violation
+    slow_1p08V_125C: SCAN PASS
+    slow_1p08V_125C: shift simulated in 2438 s
+    fast_1p32V_m40C: SCAN PASS timing checks: 125188 limits in 43250 monitors, no violation
+    fast_1p32V_m40C: SCAN PASS
+    fast_1p32V_m40C: shift simulated in 2413 s
 
 The flat setup and hold misses at slow are the htx window only (setup
 -0.039 ns at htx_data[9], hold -0.051 ns at htx_mark[1]). The per-bank table
-is runs/isb_core-banks.csv and the plan's buffer section.
+is runs/isb_core-banks.csv and the plan's buffer section. In the scan shift
+simulation of the final netlist with sign-off's delays, each of the four
+chains of 1,702 registers shifts 320 bits at slow and at fast. ``make -o
+isb_core-views -o isb_chip-gds views`` then gathered the twenty views of both
+levels in build/views.

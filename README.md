@@ -40,8 +40,11 @@ slow in func misses only the htx window (runs/isb_core-signoff-6.rst). HEAD
 adds a trunk that feeds the south channel's register tree straight down the
 central gap (23782d3): by global-route estimate the south channel's registers
 are no longer the late ones, and the routed database before the ECO is at
--0.829 ns against -1.551 ns (runs/isb_core-south-trunk.rst); that pass has not
-been through the ECO and sign-off. The chip's DRC ran alone with swap in the
+-0.829 ns against -1.551 ns (runs/isb_core-south-trunk.rst); that pass's first
+ECO round, run at low priority beside the sign-off runs, was stopped by the
+stage's 120-minute limit, so it has not reached sign-off. A third ECO round
+on the sixth pass came out worse (-0.064 ns over 3 endpoints,
+runs/isb_core-eco3-6.rst) and is not part of the flow. The chip's DRC ran alone with swap in the
 fifth pass and was stopped unfinished after 98 minutes, the density deck
 passing (isb_chip-drc-4). What still fails stands in signoff/pending, a row
 each with its figure and the run that gave it.
@@ -86,7 +89,7 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 | static IR drop | 2% in isb_core, 1% from pads | isb_core 0.652% (VSS), 0.169% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-6, isb_chip-signoff-6 |
 | DRC | clean | isb_core: passes, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-6, isb_chip-drc-4 |
 | LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-6, isb_chip-signoff-6 |
-| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers; the scan shift simulation of the final netlist with sign-off's delays: see runs/isb_core-signoff-6.rst | `make scan-sim` on isb_core-signoff-6 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-6 |
 | per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-6 and isb_chip-signoff-6 |
 
 Figures marked as runs name the record under runs/.
