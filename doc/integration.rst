@@ -163,12 +163,12 @@ isb_core is fed around the ring.
      - sg13g2_IOPadVdd
      - west vdd_0, north vdd_0 and vdd_1, south vdd_0
      - 1.08, 1.20, 1.32 V
-     - isb_core 0.221% (isb_core-signoff-4)
+     - isb_core 0.169%, 2.02 mV (isb_core-signoff-6)
    * - VSS
      - sg13g2_IOPadVss
      - west vss_0, north vss_0 and vss_1, south vss_0
      - 0 V
-     - isb_core 0.832%, 9.98 mV (isb_core-signoff-4)
+     - isb_core 0.652%, 7.82 mV (isb_core-signoff-6)
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - west iovdd_0, east iovdd_0 and iovdd_1, north iovdd_0
@@ -183,20 +183,22 @@ isb_core is fed around the ring.
 The static IR limit of 3% per rail is split between the levels, 2% from
 isb_core's pins to its cells and 1% from the pads to those pins, because the
 two drops add. isb_core's figures above are against its 2%. At the chip,
-isb_chip-signoff-4 reports 0.0%, but it took isb_core's current from isb_core's
+isb_chip-signoff-6 reports 0.0%, as isb_chip-signoff-4 did, but it took isb_core's current from isb_core's
 Liberty view alone, which carries only timing, so the drop from the pads to
 isb_core's pins under isb_core's own current has not been measured on the
 current design. The last chip runs that counted that current were on earlier
 passes of isb_core: 0.539% (VDD) and 0.414% (VSS) of the 1% in
 isb_chip-signoff-1, and 0.964% (VDD) and 1.179% (VSS) for both levels together
 in isb_chip-signoff-2. ``make ir-levels`` adds the two levels and passes
-(isb_chip-signoff-4), but with the chip's 0.0% it checks little beyond
+(isb_chip-signoff-6), but with the chip's 0.0% it checks little beyond
 isb_core's own figure.
 
-isb_core draws 46.9 mW with the workload run's activity, 27.4 mW of it in the
-clock network (isb_core-signoff-4). isb_chip-signoff-4 reports 48.7 mW for the
-chip, close to the 48.9 mW of the pads alone in isb_chip-signoff-2, so it too
-appears to leave isb_core out. No supply current per pad has been computed.
+isb_core draws 41.7 mW with the workload run's activity (isb_core-signoff-6;
+46.9 mW in the fifth pass, 27.4 mW of it in the clock network,
+isb_core-signoff-4). isb_chip-signoff-5 counted isb_core with its own run's
+41.65 mW and reports 90.3 mW for the chip; isb_chip-signoff-6 ran before
+isb_core's run had ended and reports 48.7 mW, the pads alone. No supply
+current per pad has been computed.
 
 Test mode and scan
 ------------------
@@ -230,10 +232,12 @@ and bc_clk runs at 12.5 MHz with bc_data and bc_ctl behind it, so the tester
 must not expect them to be quiet.
 
 The four chains shift at the slow and fast corners with delays from sign-off's
-parasitics, against 125,184 timing-check limits without a violation
-(isb_core-scan-4). In isb_core shift setup is +1.342 ns at slow and hold
-+0.025 ns at fast (isb_core-signoff-4), and at the chip pins flat timing in
-shift passes at both corners (isb_chip-signoff-4).
+parasitics, against 125,188 timing-check limits without a violation
+(``make scan-sim`` on isb_core-signoff-6). In isb_core shift setup is +1.480
+ns at slow and hold +0.093 ns at fast (isb_core-signoff-6), and at the chip
+pins flat timing in shift passes at both corners (isb_chip-signoff-6).
+Sign-off's check of the chip through isb_core's timing model misses spi_miso
+in shift at slow by 0.922 ns (see doc/pads.rst).
 
 Only shift is a timed mode. A capture cycle (scan_en at 0 with test_mode at
 1) is not constrained, the clock gates pass the clock in shift only through
@@ -367,9 +371,9 @@ A few points about these views need care:
 
 * Sign-off does not use these SPEF files. It extracts once with the same
   rules and scales the capacitance for each corner (``*C_UNIT 1.12 PF`` at
-  slow, ``0.88 PF`` at fast, isb_core-eco-2). The three Liberty views are all
-  written from the one nominal isb_core.spef, so the slow view sees about 11%
-  less wire capacitance than sign-off does, and the fast view more.
+  slow, ``0.88 PF`` at fast, isb_core-eco-2). The views' SPEF files are the
+  ECO's last extraction with the same capacitance unit for each corner, and
+  each Liberty view is written from its corner's file.
 * The Liberty views carry timing only. Their generated clocks are removed, so
   htx_clk is timed from hclk on both edges and bc_clk from the rising edge of
   core_clk. scan_out has no function in them, and the chip's func.sdc holds
@@ -381,53 +385,43 @@ A few points about these views need care:
 * Both chip SDCs source the sign-off tool's own helper file
   (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not part of the
   views. isb_core's SDCs need nothing outside them.
-* No run of ``make views`` itself is recorded. isb_core's views were last
-  written by ``make isb_core-views`` in isb_core-eco-4, and the chip was built
-  around them in isb_chip-signoff-4, both at commit 8a75e7f.
+* ``make views`` gathered the twenty files above on the layouts of
+  isb_core-signoff-6 and isb_chip-signoff-6 (commit 7c12760,
+  runs/isb_core-signoff-6.rst).
 
 Open items
 ----------
 
 These are the items of the sign-off that still fail or have not been judged,
-as listed in signoff/pending. Both levels otherwise pass 26 checks each
-(isb_core-signoff-4, isb_chip-signoff-4).
+as listed in signoff/pending. isb_core passes 25 checks and the chip 25
+without DRC (isb_core-signoff-6, isb_chip-signoff-6).
 
 In isb_core:
 
-* Setup in functional mode at the slow corner misses by 3.131 ns over 166
-  endpoints, worst from ``u_scheduler.gr_ep[0]`` to
-  ``u_host_rd.grant_entry[4][1]`` (isb_core-signoff-4). The ECO's repeaters
-  were legalized into the channels between bank rows, and their nets were
-  then routed around the banks (0.879 pF for pins 914 um apart, 1.046 pF for
-  485 um, isb_core-eco-4). Moving the new cells off the banks improved the
-  estimate from -1.944 to -0.411 ns but left the detours
-  (isb_core-eco-5-study), and that is not in the flow. Typical and fast
-  meet (+0.036 and +0.097 ns).
-* The same nets miss their slew and load limits, with 4.611 ns of slew at
-  ``wire23580/A`` and 17 more pins, and 951.6 fF on the Q of bank 3's
-  ``read_tag[1]`` register and two more pins (isb_core-signoff-4).
-* The htx window at isb_core's pins misses at slow by 0.054 ns in setup
-  (htx_data[7], falling edge) and 0.052 ns in hold (htx_data[15], rising
-  edge), and is met at typical and fast (isb_core-signoff-4). The best of
-  three output structures reached -0.045 ns at slow by estimate
-  (isb_core-htx-structures).
-* The clock port skew is 1.091 ns at slow and 0.697 ns at typical against
-  0.5 ns, because scan chain 2 ends on a bank data register that its bank
-  gate's tree clocks late and scan_out is a timed port in functional mode
-  (isb_core-signoff-4).
-* One clock pin, ``u_spi_slave.shift_in[27]``, has 160.24 ps of slew at
-  typical against 150 ps, 1 of 6,814 clock pins (isb_core-signoff-4).
+* Setup in functional mode at the slow corner misses by 0.011 ns at one
+  endpoint of 14,277, ``u_buffer.g_channel[0].w_bank[0]`` to
+  ``u_buffer.s_port_wdata[33]`` (isb_core-signoff-6, after two ECO rounds).
+  Typical and fast meet.
+* The htx window at isb_core's pins misses at slow by 0.042 ns in setup
+  (htx_data[9], falling edge) and 0.073 ns in hold (htx_mark[1]), and is met
+  at typical and fast (isb_core-signoff-6). The best of three output
+  structures reached -0.045 ns at slow by estimate (isb_core-htx-structures).
+* The clock port skew is 0.837 ns at slow and 0.551 ns at typical against
+  0.5 ns, because scan chain 3 begins at scan_in on a bank data register that
+  its bank gate's tree clocks late (isb_core-signoff-6).
 * The sign-off figures kept in runs/signoff.csv are still those of the first
   pass.
 
 In isb_chip:
 
-* The htx window at the chip pins misses at slow by 0.125 ns in setup
-  (htx_data[7]) and 0.110 ns in hold (htx_data[15]), and by 0.004 ns in setup
-  at typical, through isb_core's timing model (isb_chip-signoff-4). It is met
-  at fast. The cause is the window inside isb_core.
-* LVS inside isb_core and the check of the levels wait for isb_core to pass
-  its own sign-off (isb_chip-signoff-4).
+* The htx window at the chip pins misses at slow by 0.100 ns in setup
+  (htx_data[9]) and 0.102 ns in hold (htx_mark[1]) through isb_core's timing
+  model, and is met at typical and fast (isb_chip-signoff-6). The cause is
+  the window inside isb_core.
+* spi_miso in shift misses at slow by 0.922 ns through isb_core's timing
+  model (isb_chip-signoff-6); flat timing in shift passes.
+* LVS passes with isb_core inside; the check of the levels waits for
+  isb_core to pass its own sign-off (isb_chip-signoff-6).
 * The chip's DRC has not been judged. Run alone with swap, it was stopped
   after 98 minutes without a verdict, with four of the kit's extra-rule decks
   still running at 14.5 to 30.1 GB each. The kit's density deck passed in the
@@ -437,10 +431,10 @@ In isb_chip:
 
 Across the levels:
 
-* Flat timing in functional mode at slow fails on the same setup miss
-  (-3.131 ns) and on the htx window (-0.051 ns setup, -0.049 ns hold). It
-  passes in functional mode at fast and in shift at both corners (``make
-  flat-timing`` on isb_core-signoff-4 and isb_chip-signoff-4).
+* Flat timing in functional mode at slow fails on the htx window only (-0.039
+  ns setup, -0.051 ns hold). It passes in functional mode at fast and in
+  shift at both corners (``make flat-timing`` on isb_core-signoff-6 and
+  isb_chip-signoff-6).
 * The placer does not hold the plan's order of units by data flow. Three
   sets of placement regions timed at -10.71, -11.47 and -5.73 ns at
   placement against +0.71 ns without them, so the flow places without
@@ -448,5 +442,5 @@ Across the levels:
 
 Not measured on the current design: the chip's IR drop under isb_core's
 current, the IR drop of the IO rails, supply current per pad, the chip's DRC,
-LVS of the whole chip, timing of a capture cycle, and the keep-out's content in
+timing of a capture cycle, and the keep-out's content in
 the chip's GDS.

@@ -33,8 +33,8 @@ Board timing
 The budgets at the pins are those of *ISB chip interface*, section "Pin
 timing". The figures below come from the project's flat timing (``make
 flat-timing``), which times ``isb_chip`` with the netlist and extracted
-parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-4 and
-isb_core-signoff-4 at commit 8a75e7f. The slow corner is 1.08 V and 125 C, the
+parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-6 and
+isb_core-signoff-6 at commit 7c12760 (runs/isb_core-signoff-6.rst). The slow corner is 1.08 V and 125 C, the
 fast one 1.32 V and -40 C, both with 5% OCV. Every output drives 8 pF, and
 the constraints take every clock at a 50% duty cycle.
 
@@ -58,73 +58,73 @@ Functional mode
      - figure from
    * - core_clk
      - 11.428 ns period (87.5 MHz), uncertainty 0.35 ns setup and 0.05 ns hold
-     - **-3.131** (miss), 0.17
-     - 4.25, 0.02
+     - **-0.011** (miss), 0.25
+     - 5.37, 0.09
      - worst core_clk paths, inside ``isb_core``
    * - rst_n, spi_cs_n
      - asynchronous, at their registers within 11.428 ns, no hold check
-     - at least 3.23, not checked
-     - at least 7.96, not checked
+     - at least 3.30, not checked
+     - at least 7.92, not checked
      - worst path under a max-delay bound
    * - lrx_data, lrx_ctl, registers on the rising lrx_clk edge
      - within +/-1.0 ns of both lrx_clk edges
-     - 2.284, 2.698
-     - 6.056, 0.486
+     - 1.921, 2.932
+     - 5.950, 0.548
      - own paths, 18 registers
    * - lrx_data, lrx_ctl, registers on the falling lrx_clk edge
      - within +/-1.0 ns of both lrx_clk edges
-     - 2.685, 2.394
-     - 6.246, 0.457
+     - 2.574, 2.479
+     - 6.219, 0.463
      - own paths, 18 registers
    * - htx_data, htx_mark, half on the rising htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - 0.159, **-0.049** (miss)
-     - 0.497, 0.142
+     - 0.178, **-0.051** (miss)
+     - 0.492, 0.141
      - own paths
    * - htx_data, htx_mark, half on the falling htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - **-0.051** (miss), 0.136
-     - 0.147, 0.518
+     - **-0.039** (miss), 0.108
+     - 0.142, 0.502
      - own paths
    * - hevt
      - valid 2 to 12 ns after the rising hclk edge
-     - at least 6.19, at least 0.36
-     - 7.63, at least 0.10
+     - at least 6.13, at least 0.38
+     - 7.61, at least 0.11
      - worst hclk paths, hevt's own for setup at fast
    * - bc_data, bc_ctl
      - receiver setup up to 4.572 ns (20% of bc_clk's 22.856 ns) and hold 0
        against the rising bc_clk edge at its pin
-     - 3.70, 1.49
-     - 5.35, 0.30
+     - 2.80, 1.51
+     - 5.06, 0.31
      - own paths
    * - spi_mosi (in), spi_miso (out)
      - spi_mosi driven 0 to 10 ns after the rising spi_sclk edge, spi_miso
        valid from 10 ns before that edge until it (20% of 50 ns)
-     - at least 7.56, at least 0.39
-     - at least 8.85, at least 0.11
+     - at least 7.60, at least 0.34
+     - at least 8.86, at least 0.11
      - worst spi_sclk paths, inside ``isb_core``
 
 The host transmit window misses its budget at the slow corner. On the rising
-edge htx_data[15] leaves 0.049 ns too early, and on the falling edge
-htx_data[7] leaves 0.051 ns too late::
+edge htx_mark[1] leaves 0.051 ns too early, and on the falling edge
+htx_data[9] leaves 0.039 ns too late::
 
-    FAIL htx window rise              data -1.001 to +0.793 ns from htx_clk, setup slack 0.159 (htx_mark[0]), hold slack -0.049 (htx_data[15])
-    FAIL htx window fall              data -0.881 to +1.068 ns from htx_clk, setup slack -0.051 (htx_data[7]), hold slack 0.136 (htx_mark[3])
+    FAIL htx window rise              data -0.983 to +0.754 ns from htx_clk, setup slack 0.178 (htx_data[9]), hold slack -0.051 (htx_mark[1])
+    FAIL htx window fall              data -0.888 to +1.035 ns from htx_clk, setup slack -0.039 (htx_data[9]), hold slack 0.108 (htx_mark[1])
 
 Most of the window goes to the 30 mA pads themselves. Into 8 pF at slow, with
-OCV, the pad of htx_data[7] rises in 4.09 ns while that of htx_clk falls in
-3.54 ns, so the pads alone take 0.55 ns of the 0.8 ns. At fast the same pads
+OCV, the pad of htx_data[7] rose in 4.09 ns while that of htx_clk fell in
+3.54 ns in isb_chip-signoff-4, so the pads alone take 0.55 ns of the 0.8 ns. At fast the same pads
 take 1.80 and 1.30 ns, and the window holds. Note that the data offsets in
 these lines are taken before the shared part of the hclk tree is credited
-back (0.20 ns on the rising edge, 0.27 ns on the falling one), so they look
-wider than the window. The slacks are the figures to hold against +/-0.8 ns.
-Sign-off's own check of isb_chip-signoff-4, which sees ``isb_core`` through
-its timing model, reads the same window at -0.125 ns setup and -0.110 ns hold
-(runs/isb_chip-signoff-4.rst).
+back (0.20 ns on the rising edge, 0.27 ns on the falling one in
+isb_chip-signoff-4), so they look wider than the window. The slacks are the figures to hold against +/-0.8 ns.
+Sign-off's own check of isb_chip-signoff-6, which sees ``isb_core`` through
+its timing model, reads the same window at -0.100 ns setup and -0.102 ns hold
+(runs/isb_core-signoff-6.rst).
 
 core_clk does not meet its period at the slow corner either. The worst path
-ends at u_core/u_host_rd.grant_entry[4][1] inside ``isb_core``, 3.131 ns late,
-and is the setup miss of isb_core-signoff-4. It is not a pin budget, but the
+ends at u_core/u_buffer.s_port_wdata[33] inside ``isb_core``, 0.011 ns late,
+and is the setup miss of isb_core-signoff-6. It is not a pin budget, but the
 chip is not yet good for 87.5 MHz at slow. Every other functional figure
 passes, and the fast corner passes throughout.
 
@@ -175,20 +175,25 @@ must be 0, and scan_out is driven low.
      - figure from
    * - scan_in
      - driven 0 to 8 ns after the rising core_clk edge
-     - at least 3.79, at least 0.17
-     - at least 8.31, at least 0.02
+     - at least 19.62, at least 0.25
+     - at least 7.78, at least 0.09
      - worst core_clk paths
    * - scan_out, spi_miso, htx_clk, htx_data, htx_mark
      - valid from 8 ns before the rising core_clk edge until that edge
-     - 3.79 (spi_miso), at least 0.17
-     - 8.31 (spi_miso), at least 0.02
-     - worst core_clk paths, spi_miso's own for setup
+     - at least 19.62, at least 0.25
+     - 7.78 (spi_miso), at least 0.09
+     - worst core_clk paths, spi_miso's own for setup at fast
    * - bc_data, bc_ctl
      - valid from 16 ns before the rising bc_clk edge at its pin until that
        edge
-     - 20.84, 1.49
-     - 22.49, 0.30
+     - 19.94, 1.51
+     - 22.20, 0.31
      - own paths
 
 Both corners pass in shift (``flat timing shift slow: PASS``, ``flat timing
-shift fast: PASS``).
+shift fast: PASS``). Sign-off's own check of the chip, which sees
+``isb_core`` through its timing model, misses spi_miso in shift at slow by
+0.922 ns (isb_chip-signoff-6): there the budget counts from core_clk at its
+pin (8 ns of output delay in its effective constraints), while flat timing
+counts it from the mean arrival of core_clk at its registers
+(``at_mean_arrival``); the miss is open in signoff/pending.
