@@ -216,7 +216,8 @@ Flow stages rerun only when the content of their inputs changes
 The project's own scripts measure only what `signoff` does not: flat timing
 across both levels (the tool times the chip through the partition's Liberty),
 the per-bank table, utilization as the specification defines it and the IR
-split between levels.
+split between levels. `scripts/region_latency.tcl` reports core_clk's latency
+per register region on a database, for judging the clock trees.
 
 | folder | contents |
 |---|---|
