@@ -11,7 +11,7 @@ isb_chip-signoff-1,518582d,signoff,-6.679,,-0.960,,,,sign-off through isb_core's
 isb_core-eco-fix-1,b5dd001 (ECO) with 2de8f9a and 39e1213 (sign-off configuration),signoff --only drc routing timing,-0.774,-2.48,-3.162,,0,,first pass's routed database through the fixed ECO write order; DRC main rules 0 markers; routing checker 0; shift hold now on D pins across test trees
 isb_core-route-4,524369b,6_final,-3.56,-73.3,-0.155,0,,4820155,second pass from a clean checkout (make signoff); GRT overflow 0 (15.97%); DRT 0; antenna 0; ECO made the read mux worse (-1.06 to -3.56 ns at sign-off)
 isb_core-signoff-2,524369b,signoff,-3.560,-73.34,-3.250,,0,893685,second pass from a clean checkout; DRC 0 (main rules); routing 0; antenna 0; LVS pass; setup worse on the read mux; run judged the first pass's pending rows
-isb_chip-signoff-2,524369b,signoff,-6.933,,0.438,,not judged,,second pass; 25 passed; DRC stopped (memory, time); htx at the chip pins by flat timing: rise hold -0.384 fall setup -0.147 ns at slow
+isb_chip-signoff-2,524369b,signoff,-6.933,,0.438,,not judged,,"second pass; 25 passed; DRC stopped (memory, time); htx at the chip pins by flat timing: rise hold -0.384 fall setup -0.147 ns at slow"
 isb_chip-route-2,524369b,6_final,,,,,,,pad ring around isb_core-route-4; DRT 0 violations; antenna 0; picture runs/isb_chip-route-2.png; record in runs/isb_chip-signoff-2.rst
 isb_core-grt-3,696ea51,5_1_grt,-1.656,-32.49,-0.224,9471,,,third pass (RTL 2e98635): tree with gate buffers and htx spine; global route congested (HPWL +11% after a single placement reweight); stopped
 isb_core-grt-4,45b7c0e,5_1_grt,-3.829,-467.62,-0.207,0,,,current RTL (2e98635): closed middle of the central gap as a hard blockage; virtual placement reweights; no repair at global route; overflow 9471 to 0 (18.88%)
@@ -23,5 +23,41 @@ isb_core-grt-5,8a75e7f,5_1_grt,-1.723,-68.07,-0.325,0,,,register read over two c
 isb_core-eco-4,8a75e7f,5_4_eco,-3.131,-119.60,0.025,0,0,,ECO on sign-off parasitics from -1.312/-0.301 ns (routed) to +0.130/+0.100 ns by estimate and -3.131/+0.025 ns by its own extraction after the route: repeaters legalized into the channels between bank rows were routed around the banks (0.88 to 1.05 pF for 485 to 914 um); 0 DRT violations; 0 antenna nets; 264300 decap cells; 176 supply pins tied
 isb_core-signoff-4,8a75e7f,signoff,-3.131,-119.6,-0.052,,0,944923,SIGNOFF FAIL: clocks (port skew 1.091 ns at a chain-end bank register; SPI clock pin 160 ps at typical); open setup (ECO repeater detours) electrical record and the htx window (-0.054/-0.052 ns); shift outputs grid IR (0.832%) die area crossings DRC LVS pass
 isb_core-scan-4,8a75e7f,scan-sim,,,,,,,four chains shift at slow and fast with SDF delays from isb_core-signoff-4 parasitics; 125184 timing-check limits without violation
-isb_chip-signoff-4,8a75e7f,signoff,-0.125,,-0.110,,,,SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.125/-0.110 ns at slow, -0.004 ns setup at typical; shift outputs pass; flat timing func fast and shift pass
+isb_chip-signoff-4,8a75e7f,signoff,-0.125,,-0.110,,,,"SIGNOFF PARTIAL without drc: 26 passed; open lvs slack levels record; htx window at the chip pins -0.125/-0.110 ns at slow, -0.004 ns setup at typical; shift outputs pass; flat timing func fast and shift pass"
 isb_chip-drc-4,8a75e7f,signoff drc,,,,,,,drc alone with swap stopped after 98 min without verdict; kit density deck 0 markers (Activ 41.24%); extra0/1/2/4 at 30.1/14.5/18.5/22.3 GB peak
+synth-size (NUM_EP 5),9c00279 with NUM_EP 5,synth,,,,,,4541937.153000,40026 cells; 30440 logic cells without buffers ties and SRAMs; not taken
+synth-size (NUM_EP 6),9c00279 with NUM_EP 6,synth,,,,,,4565787.327600,41403 cells; 31424 logic cells; taken as the design's value (nearest 31000)
+synth-size (NUM_EP 8),9c00279 with NUM_EP 8,synth,,,,,,4608776.398200,44896 cells; 34118 logic cells; not taken
+isb_core-bench,8a12e89,"signoff --only lock,design,bench,mutants",,,,,,,chip testbench at the partition in a CI clone; design bench mutants pass; mutants 27 of 30 (all) and 19 of 20 (control); 4 survivors change nothing at the pins
+isb_chip-model-1,2482dce,"signoff --only constrained,slack",-0.98757,,-0.40954,,,,chip through isb_core's new timing model (forwarded clock arcs and shift view); constrained fails only on pending rows to remove; htx window at slow -0.16069/-0.40954 ns; shift htx_data[5] -0.98757 ns; no whole sign-off
+isb_core-cts-gates,ca93de1 on 524369b's placement,4_cts,-0.28,-1.77,-0.09,,,4811231,gate buffers and tree fanout 8; one corner per session; worst clock pin slew at typical 0.914 to 0.117 ns; flow session reads -2.052 ns with corners mixed; not routed
+isb_core-place-units (A),not named (trial floorplan.tcl; record ca93de1),3_place,-10.71,-4058,,,,,one region in each column; core_clk at slow with ideal clocks; 3136 endpoints fail; register read -1.99 ns; not taken
+isb_core-place-units (B),not named (trial floorplan.tcl; record ca93de1),3_place,-11.47,-2352.47,,,,,one region over the east column; core_clk tns over 1107 endpoints (tns max -2368.48); ring_mgr paths worst; not taken
+isb_core-place-units (C),not named (trial floorplan.tcl; record ca93de1),3_place,-5.73,-1520,,,,,as B with ring_mgr and scheduler in the region; 1714 endpoints fail; host_rd grant count to the contexts worst; not taken
+isb_core-scan-sdf,1d46636 on 524369b's final netlist,scan-sim,,,,,,,SCAN FAIL: chain 3 loses cycles at u_spi_slave.shift_out[10] at slow typical and fast (hold race on falling-edge SCD pins); the zero-delay DDR failure was a race; 400 SCD violations at fast with checks by selected input
+isb_core-eco-2,27a484f on isb_core-route-4's routed database,5_4_eco,0.276,0.00,0.061,,,,ECO with parasitics on every changed net and sign-off's C unit; 6664 nets rerouted; sign-off --only parasitics slack electrical: setup 0.49182 ns and one SRAM pin over slew and one over load; DRC and LVS not run
+isb_core-htx-spine (step 1),before a1cdaed (trial htx_spine.tcl),5_1_grt,,,,,,,branches of equal Manhattan length; clock pins within 0.010 ns at the tree; rise registers spread 0.061 ns at global route
+isb_core-htx-spine (step 2),before a1cdaed (trial htx_spine.tcl),5_2_route,,,,,,,branch nets on Metal4 and Metal5 with leaf buffers; spread 0.027 ns at global route and 0.083 ns routed (coupling)
+isb_core-htx-spine (step 3),a1cdaed,4_cts to 5_2_route,-1.532,-31.88,-0.177,0,,,spine trimmed on leaf latency with double spacing; figures at global route; DRT 0 violations; routed htx window at slow -0.054/-0.044 ns (flow's RCX); ECO and sign-off not run
+isb_chip-drc-3,45d64ac around isb_core-route-4,6_final and signoff drc (stopped),,,,,,,square die and fill over isb_core; DRT 0 violations; antenna 0; sign-off drc stopped twice at the 10 GB memory floor; kit density deck 3 markers (AFil.g2 inside isb_core) against 145
+isb_core-htx-structures (structure 1),83a2014 on isb_core-route-5's routed database,sta,,,,,,,xor2_1 and buf_8; slow setup rise/fall +0.027/-0.021 ns and hold rise/fall -0.054/-0.082 ns; met at typical and fast
+isb_core-htx-structures (structure 2),83a2014 on isb_core-route-5's routed database,sta,,,,,,,xnor2_1 and inv_4 port driver; slow setup rise/fall +0.027/+0.054 ns and hold rise/fall +0.015/-0.071 ns; met at typical and fast
+isb_core-htx-structures (structure 3),83a2014 on isb_core-route-5's routed database,sta,,,,,,,xnor2_1 inv_2 buf_8 and sdfrbpq_2 (htx_eco.tcl); slow setup rise/fall +0.027/+0.043 ns and hold rise/fall +0.005/-0.045 ns; best of the three; routed trial stopped by the ECO's time limit
+isb_core-eco-5-study (ECO as it is),8a75e7f (scratch copy),5_4_eco to incremental global route,-1.944,-29.80,-0.199,,,,ECO of isb_core-eco-4 again; slack with rerouted nets from their global routes; repair estimate +0.130 ns; 169 nets over twice their half perimeter; no detailed route
+isb_core-eco-5-study (shift to the nearest column),8a75e7f with new cells shifted off the banks (scratch copy),5_4_eco to incremental global route,-0.411,-3.43,-0.262,,,,new cells over a bank moved sideways to the nearest logic column; repair estimate +0.289 ns; detours stay (196 nets over twice their half perimeter); 405 hold endpoints; no detailed route
+isb_core-eco-5-study (shift up to 150 um deep),8a75e7f with new cells shifted off the banks (scratch copy),5_4_eco to incremental global route,-0.925,-3.48,-0.262,,,,new cells spread up to 150 um into the column; repair estimate +0.258 ns; 133 nets over twice their half perimeter; 422 hold endpoints; no detailed route
+isb_core-cts-regions (regions on the old placement),53e9726 trees on the fifth pass's placement (scratch copy),4_cts to 5_1_grt,-1.720,-34.34,,0,,,WNS after repair is htx_clk's forwarded outputs; -3.956 ns after the tree; core_clk -0.71 ns at global route against -0.89 ns with one tree
+isb_core-cts-regions (regions off banks on the old placement),53e9726 trees with off_banks.tcl at the tree stage (scratch copy),4_cts to 5_1_grt,-1.720,-49.36,,0,,,repair buffers moved off the banks at the tree stage; core_clk -1.82 ns at global route; not taken
+isb_core-cts-regions (regions off banks on the new placement),53e9726 with off_banks.tcl at the tree stage (scratch copy),4_cts to 5_1_grt,-1.547,-39.40,,0,,,-5.598 ns after the tree; core_clk -2.52 ns at global route; not taken
+isb_core-cts-regions (regions on the new placement),53e9726 (scratch copy),4_cts to 5_1_grt,-1.547,-40.60,,0,,,chain ends on ungated registers; core_clk -0.69 ns at global route; taken in 53e9726
+isb_core-grt-6,53e9726,5_1_grt,-1.573,-46.94,-0.215,0,,,sixth pass with core_clk trees by region; WNS includes the forwarded outputs; core_clk worst -0.56 ns at u_regs.s_req_addr[6]
+isb_core-eco-6,53e9726,5_4_eco,-1.804,-83.37,0.022,,,,ECO's own figures after the route from -1.551 ns routed; repair estimate +0.300 ns; 458 of 541 new cells moved off the banks; 6612 nets rerouted; 0 antenna pin violations
+isb_core-signoff-5,53e9726,signoff,-1.8036,,-0.075135,,,,SIGNOFF FAIL (--release): 26 passed; failed slack clocks electrical record; setup 127 of 14277 endpoints (worst launched in the south channel); port skew 0.84275 ns; htx window -0.042654/-0.075135 ns; 15 slew and 4 load misses; hold DRC LVS IR pass
+isb_chip-signoff-5,7596114,signoff,-0.87439,,-0.10387,,,,SIGNOFF FAIL without drc: 26 passed; failed lvs (pending row to remove) and slack; LVS with isb_core inside passes; htx window -0.10085/-0.10387 ns; new spi_miso miss in shift
+isb_core-eco2-6,7c12760,5_4_eco2,-0.011,-0.01,0.093,,,,second ECO round on the first round's extraction from -1.804 ns; repair estimate +0.304 ns; 3494 nets rerouted; 1 setup endpoint left; slew and load misses cleared
+isb_core-grt-7,23782d3,5_1_grt,-1.573,-39.55,-0.375,0,,,core_clk trunk down the central gap to the south channel; WNS includes the forwarded outputs; core_clk -0.60 ns (TNS -8.81) against -0.56 ns (-16.21); south registers 2.429 to 2.719 ns
+isb_core-route-7,23782d3,5_2_route,-0.829,-43.92,-0.580,,,,0 violations; figures from the ECO's first report on sign-off parasitics with the forwarded outputs aside; -1.551 ns at the same point of the sixth pass
+isb_core-signoff-6,7c12760,signoff,-0.011404,,-0.072891,,,,SIGNOFF FAIL (--release): 25 passed; failed slack clocks electrical (pending row to remove) record; setup 1 of 14277 endpoints; port skew 0.83749 ns; htx window -0.042467/-0.072891 ns; hold +0.093 ns at fast; DRC LVS IR pass; scan shift passes at slow and fast
+isb_chip-signoff-6,7c12760,signoff,-0.92158,,-0.10207,,,,SIGNOFF FAIL without drc: 25 passed; lvs error while isb_core ran and lvs passes in the later lvs and levels run (levels open); htx window -0.099897/-0.10207 ns; spi_miso in shift; flat timing func slow misses only the htx window (-0.039/-0.051 ns)
+isb_core-eco3-6,7c12760,5_4_eco3,-0.064,-0.14,0.254,,,,third ECO round from -0.011 ns not taken; repair estimate +0.330 ns; 1284 nets rerouted; 3 setup endpoints; hold at slow only
+isb_core-eco-7,23782d3,5_4_eco (stopped),,,,,,,seventh pass's first ECO round stopped by the stage's 120-minute limit in its second antenna round (155 then 13 antenna nets); routed input -0.829 ns (isb_core-route-7)
