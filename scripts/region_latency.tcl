@@ -1,4 +1,5 @@
-# core_clk's latency at the slow corner by register region, for judging the clock trees
+# core_clk's latency at the slow corner by register region, for judging the clock trees,
+# and at the registers on the scan ports
 #
 # Each register counts under the region buffer (core_clk_west/east/north/south_drive,
 # clock_regions.tcl) or the clock gate that its clock path reaches first; the rest
@@ -63,4 +64,74 @@ foreach region [lsort [dict keys $seen]] {
     set values [lsort -real [dict get $seen $region]]
     puts [format "region %-6s %5d registers, latency %.3f to %.3f ns" $region [llength $values] \
         [lindex $values 0] [lindex $values end]]
+}
+
+# The registers at the scan ports (each chain's first and last), which sign-off holds
+# within 0.5 ns of their mean clock arrival in func: traced through buffers from
+# scan_in to an SCD pin, and from scan_out back through its gate and buffers to a Q pin
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc first_register {net} {
+    set todo [list $net]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                return $inst
+            }
+            set output [$inst findITerm X]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend todo [$output getNet]
+            }
+        }
+    }
+    return ""
+}
+set port_arrivals {}
+foreach chain {0 1 2 3} {
+    set registers {}
+    lappend registers "scan_in\[$chain\]" [first_register [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set inst [net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+    while {$inst ne "" && ![[$inst getMaster] isSequential]} {
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    lappend registers "scan_out\[$chain\]" $inst
+    foreach {port inst} $registers {
+        if {$inst eq ""} {
+            error "region_latency: no register found at $port"
+        }
+        set name [$inst getName]
+        set clocks [get_full_name [get_property [get_pins $name/CLK] clocks]]
+        lappend port_arrivals [list $port $name [get_property [get_pins $name/CLK] arrival_max_rise] $clocks]
+    }
+}
+set sum 0.0
+set count 0
+foreach entry $port_arrivals {
+    if {[lindex $entry 3] eq "core_clk"} {
+        set sum [expr {$sum + [lindex $entry 2]}]
+        incr count
+    }
+}
+if {$count == 0} {
+    error "region_latency: no register on core_clk at the scan ports"
+}
+set mean [expr {$sum / $count}]
+foreach entry $port_arrivals {
+    lassign $entry port inst arrival clocks
+    if {$clocks eq "core_clk"} {
+        puts [format "port %-12s %-64s %.3f ns, %+.3f from core_clk's mean %.3f" $port $inst $arrival \
+            [expr {$arrival - $mean}] $mean]
+    } else {
+        puts [format "port %-12s %-64s %.3f ns on %s" $port $inst $arrival $clocks]
+    }
 }
