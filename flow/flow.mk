@@ -140,7 +140,7 @@ isb_core-eco-parasitics: isb_core-route
 	    signoff run signoff/isb_core.toml --only parasitics --out $(ECO_PARASITICS)"
 
 isb_core-eco: isb_core-eco-parasitics
-	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
 	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
@@ -153,7 +153,7 @@ isb_core-eco: isb_core-eco-parasitics
 # the views carry.
 ECO_LAST = 5_4_eco2
 isb_core-eco2: isb_core-eco
-	scripts/stage.sh isb_core-eco2 "build/stamps/isb_core-eco flow/isb_core/eco.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	scripts/stage.sh isb_core-eco2 "build/stamps/isb_core-eco flow/isb_core/eco.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
 	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO_LAST) \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/5_4_eco_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/5_4_eco_fast.spef run \

@@ -86,8 +86,8 @@ Swap in the ECO
 ---------------
 
 The swap is made on the routed database instead, where it moves nothing
-else: flow/isb_core/chain_starts.tcl, sourced by the ECO's second round
-(``ECO_CHAIN_STARTS=1`` in flow.mk). For a chain whose first register is
+else: flow/isb_core/chain_starts.tcl, which eco.tcl sources when
+``ECO_CHAIN_STARTS`` is 1. For a chain whose first register is
 behind a clock gate (or a synchronizer's first stage) it finds the nearest
 register of the same tree and edge with no clock gate, inside a chain, and
 exchanges the two registers' scan pins and their successors' scan pins.
@@ -102,3 +102,25 @@ result::
 
     PASS scan flops: 6808 scan flops
     PASS scan chains: lengths 1702 1702 1702 1702
+
+In a session the pins moved between nets that carry sign-off's parasitics
+left the estimator in a state that the next repair refused::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 360 EST-0104
+
+so after the swap eco.tcl estimates the parasitics and reads sign-off's files
+again, as it does at its start. With that, a second round with the swap ran
+on a copy of the seventh pass's first round (isb_core-eco2-7-chain), beside
+the plain second round and at lower priority. Up to routing its figures equal
+the plain round's, apart from the hold it repairs on the moved scan pins::
+
+    after the port and clock edits, slow corner: setup WNS -1.212 ns, TNS -71.08 ns, hold WNS -0.966 ns
+    after hold repair, slow corner: setup WNS 0.303 ns, TNS 0.00 ns, hold WNS 0.213 ns
+    eco: 3237 nets to route again, 0 of them for a diagonal joint
+
+It needed three antenna rounds (27, then 3 nets) where the plain round needed
+one, and was still routing when the plain round's sign-off had ended, so it
+has no routed figures and no sign-off. The flow does not set
+``ECO_CHAIN_STARTS`` yet; the signed-off database of the seventh pass
+(isb_core-signoff-7) comes from the plain second round.

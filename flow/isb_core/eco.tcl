@@ -262,6 +262,22 @@ for {set chain 0} {$chain < 4} {incr chain} {
     puts "eco: scan_out\[$chain\] gated by test_mode"
 }
 
+# A chain that begins on a gated register begins on a plain one instead
+# (chain_starts.tcl), where ECO_CHAIN_STARTS is 1. The flow does not set it yet: the
+# swap has been tried on the seventh pass but has not reached sign-off
+# (runs/isb_core-chain-start.rst).
+if {[info exists ::env(ECO_CHAIN_STARTS)] && $::env(ECO_CHAIN_STARTS)} {
+    source $::env(CORE_FLOW_DIR)/chain_starts.tcl
+    set edited [concat $edited $::chain_start_nets]
+
+    # Pins moved between annotated nets leave the estimator in a state that the next
+    # repair refuses (EST-0104), so the parasitics are estimated and read again as above.
+    estimate_parasitics -placement
+    dict for {scene spef} $signoff_spef {
+        read_spef -corner $scene $spef
+    }
+}
+
 # Clock buffers over the kit's fanout of 8 (the tree's first level drives 16 at three
 # roots). repair_design leaves clock nets alone, so each such buffer gets copies beside
 # it on the same input, and its loads are shared among them in order of x.
