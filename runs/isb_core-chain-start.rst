@@ -119,8 +119,12 @@ the plain round's, apart from the hold it repairs on the moved scan pins::
     after hold repair, slow corner: setup WNS 0.303 ns, TNS 0.00 ns, hold WNS 0.213 ns
     eco: 3237 nets to route again, 0 of them for a diagonal joint
 
-It needed three antenna rounds (27, then 3 nets) where the plain round needed
-one, and was still routing when the plain round's sign-off had ended, so it
-has no routed figures and no sign-off. The flow does not set
+It needed a third antenna round (27, then 3 nets, where the plain round's
+second had none) and, at its lower priority, ran into the stage's two-hour
+limit in that round::
+
+    make: *** [/opt/orfs/flow/Makefile:839: run] Terminated
+
+so it has no routed figures and no sign-off. The flow does not set
 ``ECO_CHAIN_STARTS`` yet; the signed-off database of the seventh pass
 (isb_core-signoff-7) comes from the plain second round.
