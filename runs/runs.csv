@@ -61,3 +61,13 @@ isb_core-signoff-6,7c12760,signoff,-0.011404,,-0.072891,,,,SIGNOFF FAIL (--relea
 isb_chip-signoff-6,7c12760,signoff,-0.92158,,-0.10207,,,,SIGNOFF FAIL without drc: 25 passed; lvs error while isb_core ran and lvs passes in the later lvs and levels run (levels open); htx window -0.099897/-0.10207 ns; spi_miso in shift; flat timing func slow misses only the htx window (-0.039/-0.051 ns)
 isb_core-eco3-6,7c12760,5_4_eco3,-0.064,-0.14,0.254,,,,third ECO round from -0.011 ns not taken; repair estimate +0.330 ns; 1284 nets rerouted; 3 setup endpoints; hold at slow only
 isb_core-eco-7,23782d3,5_4_eco (stopped),,,,,,,seventh pass's first ECO round stopped by the stage's 120-minute limit in its second antenna round (155 then 13 antenna nets); routed input -0.829 ns (isb_core-route-7)
+isb_core-place-8a,f3b4cd2 record (trial scan_chains.tcl),5_1_grt,-1.725,-66.89,-0.228,0,,,chains stitched after a plain global placement without pins and the chain start swapped; HPWL 4201774 um against 3833033; not taken
+isb_core-place-8b,f3b4cd2 record (trial scan_chains.tcl),5_1_grt (stopped),,,,116,,,as 8a with pins in the plain placement; HPWL 4000832 um; overflow after 30 extra iterations; not taken
+isb_core-place-8c,f3b4cd2 record (trial scan_chains.tcl),3_3_place_gp (crashed),,,,,,,netlist order with the chain start swapped; timing-driven placement stopped on an STA assertion twice
+isb_core-place-8d,f3b4cd2 record (trial scan_chains.tcl),5_1_grt,-1.768,-89.30,-1.286,0,,,netlist order with the start swapped from the chain before; core_clk -1.77 ns against -0.60 ns; not taken
+isb_core-eco-7 (second attempt),ef23cd7,5_4_eco,-1.212,-71.08,0.053,,,,first ECO round at full priority in 92 min; 7724 nets rerouted; antenna rounds of 155 and 13 nets; 49 slew and 5 capacitance misses left
+isb_core-eco2-7,ef23cd7,5_4_eco2,0.076,0.00,0.069,,,,second round on the first round's extraction; 3214 nets rerouted; one antenna round of 26 nets; 6 slew misses left
+isb_core-eco2-7-chain,ef23cd7 with chain_starts.tcl (a5cff0f off by default),5_4_eco2 (stopped),,,,,,,second round with chain 3's start swapped; equal to isb_core-eco2-7 up to routing; stopped by the 120-minute limit in its third antenna round
+isb_core-signoff-7,ef23cd7,signoff,-0.034325,,-0.077125,,0,931460,SIGNOFF FAIL (--release): 26 passed; failed slack (htx window) clocks (port skew 0.79274 ns) electrical (6 slew) record; setup between registers +0.076 ns; lock DRC LVS IR routing pass
+isb_chip-signoff-7,ef23cd7,signoff without drc,-0.1394,,-0.10318,,,,SIGNOFF PARTIAL: 27 passed; open slack (htx window -0.090543/-0.10318 ns and spi_miso in shift -0.1394 ns) levels record; LVS with isb_core inside passes
+isb_core-scan-7,ef23cd7,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-7; 125188 timing-check limits without violation

@@ -10,13 +10,14 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-eco2-6.png)
+![isb_core routed](runs/isb_core-signoff-7.png)
 
-*isb_core after the second ECO round of the sixth pass (run isb_core-eco2-6,
-commit 7c12760): two columns of four banks with the channels between their
-pin edges, logic in the west and east columns, the middle of the central gap
-blocked (hatched), the keep-out at the southeast corner, and the fill of
-decap cells around the logic. The chip is in runs/isb_chip-signoff-4.png.*
+*isb_core as signed off in the seventh pass (run isb_core-signoff-7): two
+columns of four banks with the channels between their pin edges, logic in the
+west and east columns, the middle of the central gap blocked (hatched) except
+for core_clk's trunk to the south channel, the keep-out at the southeast
+corner, and the fill of decap cells around the logic. The chip is in
+runs/isb_chip-signoff-4.png.*
 
 The design is **not signed off**. The first pass (runs isb_core-route-3,
 isb_core-signoff-1 and isb_chip-signoff-1) is the one whose figures
@@ -24,27 +25,21 @@ runs/signoff.csv holds. The second pass's failures (isb_core-signoff-2,
 isb_chip-signoff-2, commit 524369b) led to the revision of the specification
 (the plan's section on the revision after the first full pass, reviewed in
 doc/design_review.rst rows 20 to 32) and to the RTL, flow and test changes
-since. The latest sign-off is the sixth pass (placement and trees of 53e9726:
-core_clk's registers on one tree per region, chain ends on ungated
-registers) with the ECO in two rounds (commit 7c12760, runs/isb_core-eco2-6.rst):
-isb_core-signoff-6, run with `--release`, passes 25 checks, among them hold in
-both modes at every corner, slew and load, DRC, LVS, routing, IR and the grid,
-and fails on setup at slow by 0.011 ns at one endpoint (-1.804 ns over 127
-after one ECO round, isb_core-signoff-5), on the htx window (-0.042 / -0.073
-ns at slow), on port skew (0.837 ns at chain 3's first register) and on its
-record. The chip around it (isb_chip-signoff-6, without DRC) passes 25
-checks and LVS with isb_core inside, and misses the htx window at its pins
-(-0.100 / -0.102 ns at slow) and spi_miso in shift (-0.922 ns through
-isb_core's timing model; the flat timing in shift passes). Flat timing at
-slow in func misses only the htx window (runs/isb_core-signoff-6.rst). HEAD
-adds a trunk that feeds the south channel's register tree straight down the
-central gap (23782d3): by global-route estimate the south channel's registers
-are no longer the late ones, and the routed database before the ECO is at
--0.829 ns against -1.551 ns (runs/isb_core-south-trunk.rst); that pass's first
-ECO round, run at low priority beside the sign-off runs, was stopped by the
-stage's 120-minute limit, so it has not reached sign-off. A third ECO round
-on the sixth pass came out worse (-0.064 ns over 3 endpoints,
-runs/isb_core-eco3-6.rst) and is not part of the flow. The chip's DRC ran alone with swap in the
+since. The latest sign-off is the seventh pass: one tree per region for
+core_clk's registers with a trunk down the central gap to the south channel
+(23782d3) and the ECO in two rounds, built with the flow of commit ef23cd7
+(HEAD builds the same database; runs/isb_core-signoff-7.rst).
+isb_core-signoff-7, run with `--release`, passes 26 checks: among them setup
+between registers at every corner (+0.076 ns at slow), hold in both modes,
+lock, DRC, LVS, routing, IR and the grid. It fails on the htx window (-0.034 /
+-0.077 ns at slow), on port skew (0.793 ns at chain 3's first register), on
+six slew misses that the second ECO round left (worst 3.089 ns against 2.507
+ns on a repeater input) and on its record. The chip around it
+(isb_chip-signoff-7, without DRC) passes 27 checks and LVS with isb_core
+inside, and misses the htx window at its pins (-0.091 / -0.103 ns at slow)
+and spi_miso in shift (-0.139 ns through isb_core's timing model, -0.922 ns
+in the sixth pass; the flat timing in shift passes). Flat timing at slow in
+func misses only the htx window. The chip's DRC ran alone with swap in the
 fifth pass and was stopped unfinished after 98 minutes, the density deck
 passing (isb_chip-drc-4). What still fails stands in signoff/pending, a row
 each with its figure and the run that gave it.
@@ -72,25 +67,25 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-6 (7c12760) |
+| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-7 (ef23cd7) |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 50,263 placed | isb_core-signoff-6 (7c12760) |
-| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.39% placed after the ECO | isb_core-signoff-6 |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-6, isb_chip-signoff-6 (7c12760) |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-6, isb_chip-signoff-6 |
-| setup, func, slow, sign-off parasitics | no violation | -0.011 ns at one endpoint of 14,277 after two ECO rounds; shift met (+1.480 ns); typical and fast met | isb_core-signoff-6 (7c12760); -1.804 ns after one round in isb_core-signoff-5 |
-| hold, both modes | no violation | met at every corner outside the htx window (fast +0.093 ns) | isb_core-signoff-6 |
-| slew and load | within sign-off's limits | met | isb_core-signoff-6 (15 slew and 4 load misses in isb_core-signoff-5) |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.042 ns setup, -0.073 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-6, isb_core-htx-structures |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.100 ns setup, -0.102 ns hold at slow through the timing model; flat timing -0.039 / -0.051 ns at slow; met at fast | isb_chip-signoff-6, `make flat-timing` on it |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.837 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-6 |
-| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.652% (VSS), 0.169% (VDD); chip 0.0% with isb_core's current from Liberty only; `make ir-levels` passes | isb_core-signoff-6, isb_chip-signoff-6 |
-| DRC | clean | isb_core: passes, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-6, isb_chip-drc-4 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-6, isb_chip-signoff-6 |
-| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-6 |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-6 and isb_chip-signoff-6 |
+| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 50,715 placed | isb_core-signoff-7, `make utilization` on it |
+| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.46% placed after the ECO | isb_core-signoff-7 |
+| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-7, isb_chip-signoff-7 (ef23cd7) |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-7, isb_chip-signoff-7 |
+| setup, func, slow, sign-off parasitics | no violation | met between registers, +0.076 ns at slow after two ECO rounds (-0.011 ns in isb_core-signoff-6); shift met (+0.987 ns); typical and fast met | isb_core-signoff-7 (ef23cd7) |
+| hold, both modes | no violation | met at every corner outside the htx window (fast +0.069 ns) | isb_core-signoff-7 |
+| slew and load | within sign-off's limits | load met; slew missed at 6 pins at slow (4 repeater inputs, worst 3.089 ns against 2.507 ns, and 2 SRAM data inputs) | isb_core-signoff-7 (met in isb_core-signoff-6) |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.034 ns setup, -0.077 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-7, isb_core-htx-structures |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.091 ns setup, -0.103 ns hold at slow through the timing model; flat timing -0.031 / -0.053 ns at slow; met at fast | isb_chip-signoff-7, `make flat-timing` on it |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.793 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-7 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.475% (VDD), 0.365% (VSS); `make ir-levels` passes | isb_core-signoff-7, isb_chip-signoff-7 |
+| DRC | clean | isb_core: passes, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-7, isb_chip-drc-4 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-7, isb_chip-signoff-7 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-7 |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-7 and isb_chip-signoff-7 |
 
 Figures marked as runs name the record under runs/.
 
@@ -104,21 +99,23 @@ both levels with coverage and mutants in CI; the four-state simulation; scan
 stitching; the timing model of `isb_core` with its forwarded clocks and shift
 arcs; the tree stage (gate buffers, fanout 8, matched htx spine, test-clock
 muxes kept single and without delay chains); global and detailed routing
-without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-6)
-hold in both modes, setup in shift, slew and load, the shift-mode outputs, the
-grid, IR, the die area, the crossings, DRC, LVS and routing; at the chip, 25
-checks without DRC and LVS with `isb_core` inside (isb_chip-signoff-6); flat
-timing in shift and at the fast corner, the IR split and utilization (`make
-flat-timing`, `make ir-levels`, `make utilization`); the per-bank report;
-the chip's square die and its fill as cell arrays.
+without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-7)
+setup between registers and hold in both modes at every corner, setup in
+shift, load, the shift-mode outputs, the grid, IR, the die area, the
+crossings, DRC, LVS and routing; at the chip, 27 checks without DRC and LVS
+with `isb_core` inside (isb_chip-signoff-7); flat timing in shift and at the
+fast corner, the IR split and utilization (`make flat-timing`, `make
+ir-levels`, `make utilization`); the per-bank report; the chip's square die
+and its fill as cell arrays.
 
-Open, each a row in signoff/pending: setup at slow by 0.011 ns at one
-endpoint (isb_core-signoff-6; the trunk of 23782d3 is meant to close it and
-has not reached sign-off); the port skew of chain 3's first register, a bank
-data register behind scan_in; the htx window at the partition's and the
-chip's pins (three structures tried, the best -0.045 ns at slow by
+Open, each a row in signoff/pending: six slew misses after the second ECO
+round (isb_core-signoff-7); the port skew of chain 3's first register, a bank
+data register behind scan_in (the ECO's swap of that register,
+flow/isb_core/chain_starts.tcl, is written and off until it has been through
+sign-off, runs/isb_core-chain-start.rst); the htx window at the partition's
+and the chip's pins (three structures tried, the best -0.045 ns at slow by
 estimate), which is also all that flat timing misses at slow in func;
-spi_miso in shift at the chip pins through isb_core's timing model (-0.922
+spi_miso in shift at the chip pins through isb_core's timing model (-0.139
 ns), where isb_core's shift budget leaves out the core_clk input pad; the
 chip's DRC and levels; unit placement by regions, which this placer does not
 hold.
@@ -152,6 +149,14 @@ Known weaknesses:
 - Timing-driven placement stops on an STA assertion in
   Rebuffer::fullyRebuffer on this netlist when it keeps a repair or weights
   nets a second time, so it weights them once, virtually (isb_core-grt-5).
+- Scan stitching runs where the registers still stand at the origin (the
+  flow skips its placement without pins, since every pin is placed), so each
+  clock branch is chained in the netlist's order and not along the serpentine
+  that scan_chains.tcl describes. Stitching on registers placed first raised
+  the wire length by 4 to 10% and worsened global route
+  (runs/isb_core-chain-start.rst), so it stays as it is.
+- The second ECO round can leave slew misses on repeater nets that its
+  routing lengthens: six in isb_core-signoff-7, none in isb_core-signoff-6.
 - The flow writes the synthesized netlist's constraints before the scan swap,
   and the tool drops an exception whose registers are replaced, so the
   register read's multicycle path is set on the scan netlist only (from the
@@ -201,10 +206,9 @@ checks one by one (flat timing at both corners and modes, the per-bank
 report, utilization and the IR split, and `project-checks-bad` for their
 failing cases). On the current design, from an empty build folder, synthesis
 to global route of `isb_core` took about 15 min (4 threads), detailed route
-with its antenna rounds 24 min (8 threads), the ECO stage 88 min of its
-120-minute limit (isb_core-grt-5, isb_core-eco-4), its second round 101 min
-with another flow on the machine (isb_core-eco2-6), and the sign-off of
-`isb_core` 47 min, most of it in the routing check (isb_core-signoff-6).
+with its antenna rounds 24 min (8 threads), the ECO's first round 92 min of
+its 120-minute limit and its second round 60 min, and the sign-off of
+`isb_core` 42 min, most of it in the routing check (isb_core-signoff-7).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
