@@ -163,12 +163,14 @@ isb_core is fed around the ring.
      - sg13g2_IOPadVdd
      - west vdd_0, north vdd_0 and vdd_1, south vdd_0
      - 1.08, 1.20, 1.32 V
-     - isb_core 0.169%, 2.02 mV (isb_core-signoff-6)
+     - isb_core 0.169%, 2.02 mV (isb_core-signoff-7), chip 0.475%, 5.7 mV
+       (isb_chip-signoff-7)
    * - VSS
      - sg13g2_IOPadVss
      - west vss_0, north vss_0 and vss_1, south vss_0
      - 0 V
-     - isb_core 0.652%, 7.82 mV (isb_core-signoff-6)
+     - isb_core 0.518%, 6.21 mV (isb_core-signoff-7), chip 0.365%, 4.38 mV
+       (isb_chip-signoff-7)
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - west iovdd_0, east iovdd_0 and iovdd_1, north iovdd_0
@@ -182,23 +184,18 @@ isb_core is fed around the ring.
 
 The static IR limit of 3% per rail is split between the levels, 2% from
 isb_core's pins to its cells and 1% from the pads to those pins, because the
-two drops add. isb_core's figures above are against its 2%. At the chip,
-isb_chip-signoff-6 reports 0.0%, as isb_chip-signoff-4 did, but it took isb_core's current from isb_core's
-Liberty view alone, which carries only timing, so the drop from the pads to
-isb_core's pins under isb_core's own current has not been measured on the
-current design. The last chip runs that counted that current were on earlier
-passes of isb_core: 0.539% (VDD) and 0.414% (VSS) of the 1% in
-isb_chip-signoff-1, and 0.964% (VDD) and 1.179% (VSS) for both levels together
-in isb_chip-signoff-2. ``make ir-levels`` adds the two levels and passes
-(isb_chip-signoff-6), but with the chip's 0.0% it checks little beyond
-isb_core's own figure.
+two drops add. isb_core's figures above are against its 2% and the chip's
+against its 1%. The chip's check counts ``isb_core`` as one instance drawing
+the 41.51 mW of isb_core-signoff-7, feeds each rail from ideal supplies at its
+four pad pins on Metal5, and leaves out the pads' own current. Its worst drop
+on both rails lies on ``isb_core`` (isb_chip-signoff-7). ``make ir-levels``
+adds the two levels and passes with 0.644% on VDD and 0.882% on VSS against
+3% (isb_core-signoff-7 with isb_chip-signoff-7).
 
-isb_core draws 41.7 mW with the workload run's activity (isb_core-signoff-6;
-46.9 mW in the fifth pass, 27.4 mW of it in the clock network,
-isb_core-signoff-4). isb_chip-signoff-5 counted isb_core with its own run's
-41.65 mW and reports 90.3 mW for the chip; isb_chip-signoff-6 ran before
-isb_core's run had ended and reports 48.7 mW, the pads alone. No supply
-current per pad has been computed.
+isb_core draws 41.51 mW with the workload run's activity, 21.83 mW of it in
+the clock network (isb_core-signoff-7). isb_chip-signoff-7 counts isb_core
+with that figure and reports 90.16 mW for the chip, of which 48.66 mW is in
+the pads. No supply current per pad has been computed.
 
 Test mode and scan
 ------------------
@@ -222,22 +219,25 @@ rst_n, with the synchronizers bypassed and CONTROL ignored. To enter shift:
    rising core_clk edge, and scan_out[k] is sampled with up to 8 ns of setup
    and no hold.
 
-There are four chains, scan_in[k] to scan_out[k], each of 1,702 registers,
-and scan_out lags scan_in by exactly 1,702 cycles (isb_core-scan-4). Together
-they hold all 6,808 scan flops. The chains are grouped by clock tree and edge,
-and a lockup latch joins two groups where a chain changes tree or edge (chain 3
-has 6, chain 0 none, and the record does not give chains 1 and 2). While
-shifting, htx_clk, htx_data, htx_mark and spi_miso keep toggling on core_clk,
-and bc_clk runs at 12.5 MHz with bc_data and bc_ctl behind it, so the tester
-must not expect them to be quiet.
+There are four chains, scan_in[k] to scan_out[k], each of 1,702 registers, and
+scan_out lags scan_in by exactly 1,702 cycles (``make scan-sim`` on
+isb_core-signoff-7). Together they hold all 6,808 scan flops. The chains are
+grouped by clock tree and edge, and a lockup latch joins two groups where a
+chain changes tree or edge. Chains 0 to 2 run on core_clk's rising edge alone
+and have none, while chain 3 runs through seven groups on all four trees and
+has 6. While shifting, htx_clk, htx_data, htx_mark and spi_miso keep toggling
+on core_clk, and bc_clk runs at 12.5 MHz with bc_data and bc_ctl behind it, so
+the tester must not expect them to be quiet.
 
 The four chains shift at the slow and fast corners with delays from sign-off's
 parasitics, against 125,188 timing-check limits without a violation
-(``make scan-sim`` on isb_core-signoff-6). In isb_core shift setup is +1.480
-ns at slow and hold +0.093 ns at fast (isb_core-signoff-6), and at the chip
-pins flat timing in shift passes at both corners (isb_chip-signoff-6).
-Sign-off's check of the chip through isb_core's timing model misses spi_miso
-in shift at slow by 0.922 ns (see doc/pads.rst).
+(``make scan-sim`` on isb_core-signoff-7). In isb_core shift setup is +0.987
+ns at slow and hold +0.069 ns at fast (isb_core-signoff-7), and at the chip
+pins flat timing in shift passes at both corners (``make flat-timing`` on
+isb_core-signoff-7 and isb_chip-signoff-7). Sign-off's check of the chip
+through isb_core's timing model misses spi_miso in shift at slow by 0.139 ns
+(isb_chip-signoff-7, see *ISB chip pads and board timing*, section "Scan
+shift").
 
 Only shift is a timed mode. A capture cycle (scan_en at 0 with test_mode at
 1) is not constrained, the clock gates pass the clock in shift only through
@@ -307,17 +307,18 @@ chip's from its final routed database around them.
      - all
      - all
      - the flow's final stage (6_final.v)
-   * - isb_core.spef
+   * - isb_core_slow.spef, isb_core_typ.spef, isb_core_fast.spef
      - parasitics of every net
-     - one nominal extraction for all corners
+     - one each, with sign-off's capacitance unit for the corner (typical
+       nominal)
      - all
-     - OpenRCX with the platform's rcx_patterns.rules in the flow's final
-       stage
+     - the second ECO round's extraction with the platform's
+       rcx_patterns.rules (flow/isb_core/eco.tcl)
    * - isb_core_slow.lib
      - timing model
      - slow_1p08V_125C for cells and SRAMs
      - func arcs, and shift arcs under ``when : "test_mode"``
-     - ``write_timing_model`` from isb_core.spef (flow/isb_core/views.tcl)
+     - ``write_timing_model`` from the corner's SPEF (flow/isb_core/views.tcl)
    * - isb_core_typ.lib
      - timing model
      - typ_1p20V_25C for cells and SRAMs
@@ -351,9 +352,9 @@ chip's from its final routed database around them.
      - all
      - all
      - flow/isb_chip/final.tcl
-   * - isb_chip.spef
+   * - isb_chip_slow.spef, isb_chip_typ.spef, isb_chip_fast.spef
      - parasitics of the chip's own nets, without isb_core's
-     - one nominal extraction
+     - one each, as for isb_core
      - all
      - OpenRCX with rcx_patterns.rules in flow/isb_chip/final.tcl
    * - isb_chip.sdc
@@ -378,50 +379,57 @@ A few points about these views need care:
   htx_clk is timed from hclk on both edges and bc_clk from the rising edge of
   core_clk. scan_out has no function in them, and the chip's func.sdc holds
   ``u_core/scan_out[*]`` at 0 (isb_chip-model-1). Through the model the htx
-  window reads 11 to 43 ps worse than flat timing (isb_chip-model-1).
-* Flat timing of the chip needs isb_chip.spef and isb_core.spef stitched into
+  window reads about 60 ps worse in setup and 50 ps worse in hold than flat
+  timing (isb_chip-signoff-7 against ``make flat-timing`` on
+  isb_core-signoff-7 and isb_chip-signoff-7).
+* Flat timing of the chip needs the chip's and isb_core's SPEF stitched into
   one network per driver, which scripts/stitch_spef.py does for
   ``make flat-timing``.
 * Both chip SDCs source the sign-off tool's own helper file
   (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not part of the
   views. isb_core's SDCs need nothing outside them.
-* ``make views`` gathered the twenty files above on the layouts of
-  isb_core-signoff-6 and isb_chip-signoff-6 (commit 7c12760,
-  runs/isb_core-signoff-6.rst).
+* ``make views`` gathered the eighteen files above on the layouts of
+  isb_core-signoff-7 and isb_chip-signoff-7 (built from commit ef23cd7,
+  runs/isb_core-signoff-7.rst).
 
 Open items
 ----------
 
 These are the items of the sign-off that still fail or have not been judged,
-as listed in signoff/pending. isb_core passes 25 checks and the chip 25
-without DRC (isb_core-signoff-6, isb_chip-signoff-6).
+as listed in signoff/pending. isb_core passes 26 checks and the chip 27
+without DRC (isb_core-signoff-7, isb_chip-signoff-7). Setup between registers
+is met at every corner, the worst at slow being +0.076 ns from
+``u_buffer.g_channel[1].w_valid`` to ``u_buffer.s_port_wdata[2]``
+(isb_core-signoff-7, after two ECO rounds).
 
 In isb_core:
 
-* Setup in functional mode at the slow corner misses by 0.011 ns at one
-  endpoint of 14,277, ``u_buffer.g_channel[0].w_bank[0]`` to
-  ``u_buffer.s_port_wdata[33]`` (isb_core-signoff-6, after two ECO rounds).
-  Typical and fast meet.
-* The htx window at isb_core's pins misses at slow by 0.042 ns in setup
-  (htx_data[9], falling edge) and 0.073 ns in hold (htx_mark[1]), and is met
-  at typical and fast (isb_core-signoff-6). The best of three output
+* The htx window at isb_core's pins misses at slow by 0.034 ns in setup
+  (htx_data[9], falling edge) and 0.077 ns in hold (htx_mark[1]), and is met
+  at typical and fast (isb_core-signoff-7). The best of three output
   structures reached -0.045 ns at slow by estimate (isb_core-htx-structures).
-* The clock port skew is 0.837 ns at slow and 0.551 ns at typical against
+* The clock port skew is 0.793 ns at slow and 0.517 ns at typical against
   0.5 ns, because scan chain 3 begins at scan_in on a bank data register that
-  its bank gate's tree clocks late (isb_core-signoff-6).
+  its bank gate's tree clocks late (isb_core-signoff-7).
+* Six pins exceed their slew limit at slow, one of them at typical as well
+  (isb_core-signoff-7). Four are repeater inputs on sg13g2_buf_8 pairs about
+  750 um apart along the south channel, the worst ``wire26008/A`` at 3.089 ns
+  against 2.507 ns. The other two are SRAM data inputs at 0.649 and 0.634 ns
+  against 0.595 ns. The second ECO round's own extraction counts the same six.
 * The sign-off figures kept in runs/signoff.csv are still those of the first
   pass.
 
 In isb_chip:
 
-* The htx window at the chip pins misses at slow by 0.100 ns in setup
-  (htx_data[9]) and 0.102 ns in hold (htx_mark[1]) through isb_core's timing
-  model, and is met at typical and fast (isb_chip-signoff-6). The cause is
+* The htx window at the chip pins misses at slow by 0.091 ns in setup
+  (htx_data[9]) and 0.103 ns in hold (htx_mark[1]) through isb_core's timing
+  model, and is met at typical and fast (isb_chip-signoff-7). The cause is
   the window inside isb_core.
-* spi_miso in shift misses at slow by 0.922 ns through isb_core's timing
-  model (isb_chip-signoff-6); flat timing in shift passes.
-* LVS passes with isb_core inside; the check of the levels waits for
-  isb_core to pass its own sign-off (isb_chip-signoff-6).
+* spi_miso in shift misses at slow by 0.139 ns through isb_core's timing
+  model (isb_chip-signoff-7), while flat timing in shift passes.
+* LVS passes with isb_core as a black box, whose own LVS passed in
+  isb_core-signoff-7. The check of the levels waits for isb_core to pass its
+  own sign-off (isb_chip-signoff-7).
 * The chip's DRC has not been judged. Run alone with swap, it was stopped
   after 98 minutes without a verdict, with four of the kit's extra-rule decks
   still running at 14.5 to 30.1 GB each. The kit's density deck passed in the
@@ -431,16 +439,15 @@ In isb_chip:
 
 Across the levels:
 
-* Flat timing in functional mode at slow fails on the htx window only (-0.039
-  ns setup, -0.051 ns hold). It passes in functional mode at fast and in
-  shift at both corners (``make flat-timing`` on isb_core-signoff-6 and
-  isb_chip-signoff-6).
+* Flat timing in functional mode at slow fails on the htx window only (-0.031
+  ns setup, -0.053 ns hold). It passes in functional mode at fast and in
+  shift at both corners (``make flat-timing`` on isb_core-signoff-7 and
+  isb_chip-signoff-7).
 * The placer does not hold the plan's order of units by data flow. Three
   sets of placement regions timed at -10.71, -11.47 and -5.73 ns at
   placement against +0.71 ns without them, so the flow places without
   regions (isb_core-place-units).
 
-Not measured on the current design: the chip's IR drop under isb_core's
-current, the IR drop of the IO rails, supply current per pad, the chip's DRC,
-timing of a capture cycle, and the keep-out's content in
-the chip's GDS.
+Not measured on the current design: the IR drop of the IO rails, the pads'
+own share of the core rails' drop, supply current per pad, the chip's DRC,
+timing of a capture cycle, and the keep-out's content in the chip's GDS.

@@ -1275,11 +1275,11 @@ Verification
 
 The 6-cycle bound is met when the testbench shows it at every bank.
 
-Per-bank timing of isb_core-signoff-6 (the sixth pass with two ECO rounds,
-commit 7c12760) with isb_chip-signoff-6, flat across both levels: routed
-length of each bank's request nets (address, data, controls from the channel
-registers to the SRAM) and return nets (SRAM data out to the channel), worst
-setup slack at the slow corner and worst hold slack at the fast corner
+Per-bank timing of isb_core-signoff-7 (the seventh pass with two ECO rounds,
+built from commit ef23cd7) with isb_chip-signoff-7, flat across both levels:
+routed length of each bank's request nets (address, data, controls from the
+channel registers to the SRAM) and return nets (SRAM data out to the channel),
+worst setup slack at the slow corner and worst hold slack at the fast corner
 (``make bank-report``, runs/isb_core-banks.csv). The 6-cycle read bound and
 the write commit bound are shown by the buffer unit testbench (``make
 unit-buffer``) at every bank.
@@ -1297,77 +1297,77 @@ unit-buffer``) at every bank.
      - return setup (ns)
      - return hold (ns)
    * - 0
-     - 216
-     - 16785
-     - 8.687
-     - 0.099
+     - 220
+     - 17071
+     - 8.899
+     - 0.112
      - 64
-     - 1307
-     - 1.684
-     - 2.921
+     - 1309
+     - 1.662
+     - 2.928
    * - 1
-     - 160
-     - 12453
-     - 9.148
-     - 0.105
+     - 158
+     - 12474
+     - 9.237
+     - 0.116
      - 64
-     - 1316
-     - 1.704
-     - 2.920
+     - 1324
+     - 1.711
+     - 2.916
    * - 2
-     - 227
-     - 16530
-     - 8.797
-     - 0.093
+     - 236
+     - 17392
+     - 8.458
+     - 0.125
      - 64
-     - 865
-     - 1.799
-     - 2.864
+     - 860
+     - 1.778
+     - 2.870
    * - 3
-     - 157
-     - 12659
-     - 8.818
-     - 0.117
+     - 134
+     - 12342
+     - 8.564
+     - 0.106
      - 64
-     - 1261
-     - 1.661
-     - 2.908
+     - 1258
+     - 1.649
+     - 2.910
    * - 4
-     - 330
-     - 17269
-     - 7.522
-     - 0.117
+     - 317
+     - 15960
+     - 8.140
+     - 0.100
      - 64
-     - 1345
-     - 1.693
-     - 2.914
+     - 1343
+     - 1.667
+     - 2.932
    * - 5
-     - 182
-     - 12615
-     - 8.601
-     - 0.119
-     - 65
-     - 2162
-     - 1.431
-     - 2.912
+     - 150
+     - 11553
+     - 8.525
+     - 0.107
+     - 66
+     - 2228
+     - 1.363
+     - 2.914
    * - 6
-     - 215
-     - 12919
-     - 8.775
-     - 0.126
+     - 213
+     - 14652
+     - 7.974
+     - 0.121
      - 64
      - 1080
-     - 1.537
-     - 2.956
+     - 1.552
+     - 2.946
    * - 7
-     - 154
-     - 12781
-     - 8.058
-     - 0.127
+     - 227
+     - 13280
+     - 8.461
+     - 0.092
      - 65
-     - 3969
-     - 0.591
-     - 2.917
+     - 1758
+     - 1.363
+     - 2.913
 
 Model checking of the ring protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
