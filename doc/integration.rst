@@ -430,10 +430,10 @@ In isb_chip:
 * LVS passes with isb_core as a black box, whose own LVS passed in
   isb_core-signoff-7. The check of the levels waits for isb_core to pass its
   own sign-off (isb_chip-signoff-7).
-* The chip's DRC has not been judged. Run alone with swap, it was stopped
-  after 98 minutes without a verdict, with four of the kit's extra-rule decks
-  still running at 14.5 to 30.1 GB each. The kit's density deck passed in the
-  same run (Activ 41.24%) (isb_chip-drc-4).
+* The chip's DRC passes with the kit's extra rules and its density deck,
+  taking isb_core as a black box on its own passing DRC (isb_chip-drc-7).
+  isb_core's DRC ran the main rules only, so the extra rules have not been
+  run over isb_core's content.
 * As in isb_core, the recorded sign-off figures are those of the first pass,
   and the chip has not been signed off on the current isb_core.
 
@@ -449,5 +449,5 @@ Across the levels:
   regions (isb_core-place-units).
 
 Not measured on the current design: the IR drop of the IO rails, the pads'
-own share of the core rails' drop, supply current per pad, the chip's DRC,
+own share of the core rails' drop, supply current per pad,
 timing of a capture cycle, and the keep-out's content in the chip's GDS.

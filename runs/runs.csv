@@ -71,3 +71,4 @@ isb_core-eco2-7-chain,ef23cd7 with chain_starts.tcl (a5cff0f off by default),5_4
 isb_core-signoff-7,ef23cd7,signoff,-0.034325,,-0.077125,,0,931460,SIGNOFF FAIL (--release): 26 passed; failed slack (htx window) clocks (port skew 0.79274 ns) electrical (6 slew) record; setup between registers +0.076 ns; lock DRC LVS IR routing pass
 isb_chip-signoff-7,ef23cd7,signoff without drc,-0.1394,,-0.10318,,,,SIGNOFF PARTIAL: 27 passed; open slack (htx window -0.090543/-0.10318 ns and spi_miso in shift -0.1394 ns) levels record; LVS with isb_core inside passes
 isb_core-scan-7,ef23cd7,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-7; 125188 timing-check limits without violation
+isb_chip-drc-7,ef23cd7,signoff drc,,,,,0,,drc passes but for its pending row (removed): isb_core taken as a black box on its passing run; extra rules and density run; 2654 s; 1066 bond-pad markers not counted

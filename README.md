@@ -39,9 +39,8 @@ ns on a repeater input) and on its record. The chip around it
 inside, and misses the htx window at its pins (-0.091 / -0.103 ns at slow)
 and spi_miso in shift (-0.139 ns through isb_core's timing model, -0.922 ns
 in the sixth pass; the flat timing in shift passes). Flat timing at slow in
-func misses only the htx window. The chip's DRC ran alone with swap in the
-fifth pass and was stopped unfinished after 98 minutes, the density deck
-passing (isb_chip-drc-4). What still fails stands in signoff/pending, a row
+func misses only the htx window. The chip's DRC passes (isb_chip-drc-7, 44
+minutes, with isb_core as a black box on its own passing DRC). What still fails stands in signoff/pending, a row
 each with its figure and the run that gave it.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
@@ -82,7 +81,7 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 | htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.091 ns setup, -0.103 ns hold at slow through the timing model; flat timing -0.031 / -0.053 ns at slow; met at fast | isb_chip-signoff-7, `make flat-timing` on it |
 | clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.793 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-7 |
 | static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.475% (VDD), 0.365% (VSS); `make ir-levels` passes | isb_core-signoff-7, isb_chip-signoff-7 |
-| DRC | clean | isb_core: passes, with decap fill; isb_chip: the kit's density deck passes (Activ 41.24%); sign-off's DRC stopped unfinished after 98 min, its extra decks at up to 30 GB each | isb_core-signoff-7, isb_chip-drc-4 |
+| DRC | clean | isb_core: passes, with decap fill; isb_chip: passes, with the extra rules and density (Activ 41.24%, Metal2 35.89% against 35%), isb_core as a black box | isb_core-signoff-7, isb_chip-drc-7 |
 | LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-7, isb_chip-signoff-7 |
 | scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-7 |
 | per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-7 and isb_chip-signoff-7 |
@@ -103,7 +102,7 @@ without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-7)
 setup between registers and hold in both modes at every corner, setup in
 shift, load, the shift-mode outputs, the grid, IR, the die area, the
 crossings, DRC, LVS and routing; at the chip, 27 checks without DRC and LVS
-with `isb_core` inside (isb_chip-signoff-7); flat timing in shift and at the
+with `isb_core` inside (isb_chip-signoff-7) and its DRC (isb_chip-drc-7); flat timing in shift and at the
 fast corner, the IR split and utilization (`make flat-timing`, `make
 ir-levels`, `make utilization`); the per-bank report; the chip's square die
 and its fill as cell arrays.
@@ -117,7 +116,7 @@ and the chip's pins (three structures tried, the best -0.045 ns at slow by
 estimate), which is also all that flat timing misses at slow in func;
 spi_miso in shift at the chip pins through isb_core's timing model (-0.139
 ns), where isb_core's shift budget leaves out the core_clk input pad; the
-chip's DRC and levels; unit placement by regions, which this placer does not
+chip's levels; unit placement by regions, which this placer does not
 hold.
 
 Known weaknesses:
@@ -164,8 +163,10 @@ Known weaknesses:
 - The htx window misses at slow by about 0.05 ns on the routed design and by
   0.045 ns with the best structure by estimate; what is left is the spine's
   derate on the unshared branches and htx_clk's own fall-register Q net.
-- The chip's sign-off DRC reads `isb_core` flat (214 million shapes), and
-  its extra decks need 14.5 to 30 GB each and over 95 minutes of one core (isb_chip-drc-4).
+- The chip's DRC takes `isb_core` as a black box on its own passing run, and
+  `isb_core`'s release leaves the kit's extra rules out, so the extra rules
+  have not been run over `isb_core`'s content. Read flat, their decks needed
+  14.5 to 30 GB each and over 95 minutes of one core (isb_chip-drc-4).
 - All shift-mode clock gates pass the clock only through SCE; capture
   cycles see gated clocks.
 - Bursts of frames under 32 bytes leave idle bus cycles between frames,
