@@ -72,3 +72,4 @@ isb_core-signoff-7,ef23cd7,signoff,-0.034325,,-0.077125,,0,931460,SIGNOFF FAIL (
 isb_chip-signoff-7,ef23cd7,signoff without drc,-0.1394,,-0.10318,,,,SIGNOFF PARTIAL: 27 passed; open slack (htx window -0.090543/-0.10318 ns and spi_miso in shift -0.1394 ns) levels record; LVS with isb_core inside passes
 isb_core-scan-7,ef23cd7,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-7; 125188 timing-check limits without violation
 isb_chip-drc-7,ef23cd7,signoff drc,,,,,0,,drc passes but for its pending row (removed): isb_core taken as a black box on its passing run; extra rules and density run; 2654 s; 1066 bond-pad markers not counted
+isb_chip-release-7,ef23cd7,signoff --release,-0.1394,,-0.10318,,0,,SIGNOFF FAIL: 27 passed; failed drc (its pending row only) slack (htx window and spi_miso in shift) levels record

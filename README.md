@@ -40,7 +40,7 @@ inside, and misses the htx window at its pins (-0.091 / -0.103 ns at slow)
 and spi_miso in shift (-0.139 ns through isb_core's timing model, -0.922 ns
 in the sixth pass; the flat timing in shift passes). Flat timing at slow in
 func misses only the htx window. The chip's DRC passes (isb_chip-drc-7, 44
-minutes, with isb_core as a black box on its own passing DRC). What still fails stands in signoff/pending, a row
+minutes, with isb_core as a black box on its own passing DRC). The chip's `--release` (isb_chip-release-7) passes 27 checks and fails on the htx window, spi_miso in shift, levels and its record, and on the DRC row that was removed after it started; release 1.0 is not declared. What still fails stands in signoff/pending, a row
 each with its figure and the run that gave it.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
