@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -151,17 +151,29 @@ isb_core-eco: isb_core-eco-parasitics
 # estimates for every net it changes, and routed, those nets came out slower
 # (isb_core-eco-6: +0.300 ns by its estimate, -1.804 ns routed). Its SPEF is the one
 # the views carry.
-ECO_LAST = 5_4_eco2
+ECO2_OUTPUT = 5_4_eco2
 isb_core-eco2: isb_core-eco
 	scripts/stage.sh isb_core-eco2 "build/stamps/isb_core-eco flow/isb_core/eco.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
-	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO_LAST) \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO2_OUTPUT).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO2_OUTPUT) \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/5_4_eco_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/5_4_eco_fast.spef run \
-	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=$(ECO2_OUTPUT); \
+	    test -f $(CORE_RESULTS)/$(ECO2_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO2_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
+
+# The last round (eco_last.tcl), on the second round's result with its own extraction:
+# no timing repair, only the slew limits that routing broke, the start of each scan
+# chain and spi_miso's path; its SPEF is the one the views carry.
+ECO_LAST = 5_4_eco3
+isb_core-eco3: isb_core-eco2
+	scripts/stage.sh isb_core-eco3 "build/stamps/isb_core-eco2 flow/isb_core/eco_last.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO2_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=1 \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO2_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO2_OUTPUT)_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
 
-isb_core-final: isb_core-eco2
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco2" \
+isb_core-final: isb_core-eco3
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco3" \
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and

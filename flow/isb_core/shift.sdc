@@ -57,13 +57,21 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 0.037 [all_outputs]
 
 # Every data port is timed on core_clk, 0 to 20% of the 40 ns period at the pins,
-# carried through the pads as in functional mode.
+# carried through the pads. An output's budget is what the chip leaves it at slow, as
+# isb_chip-signoff-7 timed the shift paths: the tester's 8 ns, the output pad with its
+# wire from the block at 8 pF (4.09 ns for htx_clk's, 4.24 ns for spi_miso's), and the
+# core_clk pad ahead of the block's clock port (0.13 ns for the edge at the pin, 0.78 ns
+# through sg13g2_IOPadIn), less this file's own 0.03 ns at the port. The budgets before
+# left the clock pad out and took 4.00 and 4.03 ns for the output pads, and the chip
+# timed spi_miso at -0.139 ns through this block's model while the block met them by
+# 0.987 ns. Leaving the clock pad out of the inputs' capture clock errs on the safe
+# side for setup, and the outputs' minimum delays leave it out for the same reason.
 set data_inputs [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -max 8.61 $data_inputs
 set_input_delay -clock core_clk -min -0.02 $data_inputs
-set_output_delay -clock core_clk -max 12.00 [get_ports {htx_clk htx_data[*] htx_mark[*]}]
+set_output_delay -clock core_clk -max 12.96 [get_ports {htx_clk htx_data[*] htx_mark[*]}]
 set_output_delay -clock core_clk -min 1.24 [get_ports {htx_clk htx_data[*] htx_mark[*]}]
-set_output_delay -clock core_clk -max 12.03 [get_ports {spi_miso scan_out[*]}]
+set_output_delay -clock core_clk -max 13.16 [get_ports {spi_miso scan_out[*]}]
 set_output_delay -clock core_clk -min 1.22 [get_ports {spi_miso scan_out[*]}]
 
 # back channel, 0 to 20% of bc_clk at the pins
