@@ -14,7 +14,7 @@ include scripts/checks.mk
 
 # the test command of the README, run by CI
 test:
-	scripts/run_checks.sh unit-buffer unit-link unit-ring unit-hostio \
+	scripts/run_checks.sh unit-buffer unit-link unit-ring unit-hostio mutant-tests mutant-tests-bad \
 	  fourstate fourstate-bad bench-core bench-chip cov-core cov-chip \
 	  isb_core-place core-checks scan-sim-place scan-sim-bad early-core early-chip
 
@@ -30,6 +30,16 @@ unit-ring:
 
 unit-hostio:
 	tests/hostio/run.sh
+
+# RTL mutants, each against its unit bench, and a harmless patch that must be
+# reported as survived
+.PHONY: mutant-tests mutant-tests-bad
+mutant-tests:
+	tests/cases/mutants/run.sh
+
+mutant-tests-bad:
+	out=$$(tests/cases/mutants/run.sh tests/cases/mutants/bad/comment_only.patch); status=$$?; \
+	echo "$$out"; [ $$status -ne 0 ] && grep -q '^survived comment_only' <<< "$$out"
 
 # chip testbench at both levels; mutants at the partition, which holds all the RTL but the pads
 bench-core:

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Host interface unit testbenches:
-# ./tests/hostio/run.sh [htx hevt hevt_queue hevt_queue_bad spi_regs read_spacing read_spacing_bad clk_rst]
+# [RTL_DIR=dir] ./tests/hostio/run.sh [htx hevt hevt_queue hevt_queue_bad spi_regs read_spacing read_spacing_bad clk_rst]
 set -u
 cd "$(dirname "$0")/../.."
 
+rtl=${RTL_DIR:-rtl}
 build=${HOSTIO_BUILD:-build/hostio}
 kit=$FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 flags="--binary --timing -Wno-fatal -Wno-SPECIFYIGN -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-ZERODLY --timescale 1ns/1ps -j 2"
@@ -48,36 +49,36 @@ expect_fail() {
 for bench in $benches; do
     case $bench in
         htx)
-            run_bench htx htx rtl/htx_fifo.v rtl/htx_ddr.v rtl/isb_ddr_out.v rtl/isb_async_fifo.v rtl/isb_sync.v $kit || failed=1
+            run_bench htx htx $rtl/htx_fifo.v $rtl/htx_ddr.v $rtl/isb_ddr_out.v $rtl/isb_async_fifo.v $rtl/isb_sync.v $kit || failed=1
             ;;
         hevt)
-            run_bench hevt hevt rtl/hevt_rx.v rtl/isb_async_fifo.v rtl/isb_sync.v || failed=1
+            run_bench hevt hevt $rtl/hevt_rx.v $rtl/isb_async_fifo.v $rtl/isb_sync.v || failed=1
             ;;
         hevt_queue)
             for ep in 4 6 12; do
-                run_bench hevt_queue_$ep hevt_queue -GNUM_EP=$ep rtl/hevt_rx.v rtl/isb_async_fifo.v rtl/isb_sync.v || failed=1
+                run_bench hevt_queue_$ep hevt_queue -GNUM_EP=$ep $rtl/hevt_rx.v $rtl/isb_async_fifo.v $rtl/isb_sync.v || failed=1
             done
             ;;
         hevt_queue_bad)
-            if tests/cases/hevt/narrow_queue.sh rtl/hevt_rx.v $build/narrow_queue/hevt_rx.v; then
-                expect_fail hevt_queue_bad hevt_queue -GNUM_EP=12 $build/narrow_queue/hevt_rx.v rtl/isb_async_fifo.v rtl/isb_sync.v
+            if tests/cases/hevt/narrow_queue.sh $rtl/hevt_rx.v $build/narrow_queue/hevt_rx.v; then
+                expect_fail hevt_queue_bad hevt_queue -GNUM_EP=12 $build/narrow_queue/hevt_rx.v $rtl/isb_async_fifo.v $rtl/isb_sync.v
             else
                 echo "narrow_queue.sh made no bad copy"
                 failed=1
             fi
             ;;
         spi_regs)
-            run_bench spi_regs spi_regs rtl/spi_slave.v rtl/regs.v rtl/isb_sync.v || failed=1
+            run_bench spi_regs spi_regs $rtl/spi_slave.v $rtl/regs.v $rtl/isb_sync.v || failed=1
             ;;
         read_spacing)
-            run_bench read_spacing read_spacing rtl/regs.v || failed=1
+            run_bench read_spacing read_spacing $rtl/regs.v || failed=1
             ;;
         read_spacing_bad)
             # two reads in consecutive cycles, which a_read_spacing must stop
-            expect_fail read_spacing_bad read_spacing -GBACK_TO_BACK=1 rtl/regs.v
+            expect_fail read_spacing_bad read_spacing -GBACK_TO_BACK=1 $rtl/regs.v
             ;;
         clk_rst)
-            run_bench clk_rst clk_rst rtl/clk_rst.v rtl/spi_slave.v rtl/regs.v rtl/isb_sync.v rtl/isb_reset_sync.v rtl/isb_clock_mux.v $kit || failed=1
+            run_bench clk_rst clk_rst $rtl/clk_rst.v $rtl/spi_slave.v $rtl/regs.v $rtl/isb_sync.v $rtl/isb_reset_sync.v $rtl/isb_clock_mux.v $kit || failed=1
             ;;
         *)
             echo "unknown bench $bench"

@@ -275,6 +275,16 @@ module spi_regs_tb;
         end
     end
 
+    // requests seen by regs, against the commands that reached their last bit
+    integer requests_seen = 0;
+    integer requests_sent = 0;
+
+    always @(posedge core_clk) begin
+        if (req_valid) begin
+            requests_seen = requests_seen + 1;
+        end
+    end
+
     // SPI master, mode 0, sclk at 20 MHz
     integer reads_done = 0;
     real    edge8_time;
@@ -334,6 +344,17 @@ module spi_regs_tb;
             reads_done = reads_done + 1;
         end
         #(49.0 + $urandom_range(30));
+
+        // A read is taken at bit 8 and a write at bit 40, once each. The wait
+        // above covers the request toggle's synchronizer.
+        if (bits >= (is_read ? 8 : 40)) begin
+            requests_sent = requests_sent + 1;
+        end
+        if (requests_seen != requests_sent) begin
+            fail($sformatf("%0d requests for %0d commands, the last %02hh of %0d bits",
+                           requests_seen, requests_sent, command, bits));
+            requests_seen = requests_sent;
+        end
     endtask
 
     task automatic reg_write(input logic [6:0] addr, input logic [31:0] data);
@@ -383,7 +404,13 @@ module spi_regs_tb;
         rst_n = 1'b1;
         repeat (2) @(posedge core_clk);
         core_rst_n <= 1'b1;
-        repeat (4) @(posedge core_clk);
+
+        // no request from reset alone
+        repeat (12) @(posedge core_clk);
+        if (requests_seen != 0) begin
+            fail($sformatf("req_valid pulsed %0d times after reset without a transfer", requests_seen));
+            requests_seen = 0;
+        end
         #3.7;
 
         // identity, control and status

@@ -387,6 +387,23 @@ module scheduler_tb;
         end
     end
 
+    // The phase counts one per cycle and restarts at each boundary. Only the
+    // edge three cycles after itp_valid may load another phase.
+    logic [13:0] phase_last = 14'd0;
+    logic [3:0]  itp_history = 4'd0;
+    logic        phase_running = 1'b0;
+
+    always @(posedge clk) begin
+        itp_history = {itp_history[2:0], itp_valid};
+        if (phase_running && !itp_history[3]) begin
+            if (long_phase != (long_boundary ? 14'd0 : phase_last + 14'd1)) begin
+                fail($sformatf("phase %0d after %0d without an ITP", long_phase, phase_last));
+            end
+        end
+        phase_last = long_phase;
+        phase_running = rst_n;
+    end
+
     // event driver
     task automatic send_request(input logic [3:0] ep);
         begin
