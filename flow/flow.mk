@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -162,18 +162,31 @@ isb_core-eco2: isb_core-eco
 
 # The last round (eco_last.tcl), on the second round's result with its own extraction:
 # no timing repair, only the slew limits that routing broke, the start of each scan
-# chain and spi_miso's path; its SPEF is the one the views carry.
-ECO_LAST = 5_4_eco3
+# chain and spi_miso's path.
+ECO3_OUTPUT = 5_4_eco3
 isb_core-eco3: isb_core-eco2
 	scripts/stage.sh isb_core-eco3 "build/stamps/isb_core-eco2 flow/isb_core/eco_last.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
-	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO2_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=1 \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO3_OUTPUT).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO2_OUTPUT) ECO_OUTPUT=$(ECO3_OUTPUT) ECO_CHAIN_STARTS=1 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO2_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO2_OUTPUT)_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO3_OUTPUT); \
+	    test -f $(CORE_RESULTS)/$(ECO3_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO3_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
+
+# The same script once more on the last round's own extraction, without the chain
+# swap: the detailed router reroutes nets next to the ones it was given, and an SRAM
+# data input that read 0.536 ns or less before the last round came out at 0.605 ns
+# against 0.595 ns (runs/isb_core-signoff-8.rst). Its SPEF is the one the views carry.
+ECO_LAST = 5_4_eco4
+isb_core-eco4: isb_core-eco3
+	scripts/stage.sh isb_core-eco4 "build/stamps/isb_core-eco3 flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO3_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO3_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO3_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
 
-isb_core-final: isb_core-eco3
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco3" \
+isb_core-final: isb_core-eco4
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco4" \
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and
