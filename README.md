@@ -124,13 +124,19 @@ Known weaknesses:
 - Two mutants survive at `isb_core` that no test at the pins provokes:
   `rst_n && host_run` stuck at 1 in clk_rst.v line 64 (the synchronizer it
   feeds is cleared by the same term) and `u_frame_rx.request_last` without
-  reset (read only with `w_req_valid`, which is loaded with it).
-  `u_lrx_capture.live` without reset is now caught by the chip test resets. At
-  `isb_chip`: the SPI toggle synchronizer's first stage inverted, the
-  condition `(bit_count == 6'd39) && !command_read` stuck at 1 (spi_slave.v
-  line 74), neither provokable at the pins at 20 MHz, and `itp_valid`
-  inverted in the scheduler's capture (scheduler.v line 134), which the
-  stable holding register hides.
+  reset (read only with `w_req_valid`, which is loaded with it). Both were
+  shown equivalent at their units' outputs by proofs run in this pass (a
+  SymbiYosys PDR miter of `clk_rst`, and k-induction of the invariant that
+  `request_last` equals an unreset copy whenever `w_req_valid` is high); the
+  proof scripts are not kept in the repository. At `isb_chip` three survive at
+  the pins: the SPI toggle synchronizer's first stage inverted, the condition
+  `(bit_count == 6'd39) && !command_read` stuck at 1 (spi_slave.v line 74) and
+  `itp_valid` inverted in the scheduler's capture (scheduler.v line 134). Unit
+  testbenches now catch all three (`make mutant-tests`, part of `make test`):
+  spi_regs counts the requests that reach `regs` against the commands that
+  reached their taking bit, and none may come from reset alone, and the
+  scheduler's phase must count by one between ITPs. Sign-off's mutant check
+  runs the chip testbench only, so its figures do not change.
 - The ECO's repair works on placement estimates for the nets it changes,
   which read nets that must route around the SRAM banks short: a repeater
   net routed at 1.046 pF for pins 485 um apart (isb_core-eco-4). The second
@@ -187,7 +193,8 @@ The test command, which CI runs through .ci/run:
 
     make test
 
-It runs the unit testbenches, the four-state simulation and its failing case,
+It runs the unit testbenches, five RTL mutants that they must catch and a
+harmless patch that must survive, the four-state simulation and its failing case,
 the chip testbench at both levels with mutants and coverage through `signoff
 run --only`, the flow of `isb_core` through detailed placement with its
 floorplan and scan checks and their failing cases, the scan shift simulation
