@@ -174,7 +174,7 @@ isb_core-eco3: isb_core-eco2
 
 # The same script once more on the last round's own extraction, without the chain
 # swap: the detailed router reroutes nets next to the ones it was given, and an SRAM
-# data input that read 0.536 ns or less before the last round came out at 0.605 ns
+# data input that read 0.536 ns or less before the last round came out at 0.603 ns
 # against 0.595 ns (runs/isb_core-signoff-8.rst). Its SPEF is the one the views carry.
 ECO_LAST = 5_4_eco4
 isb_core-eco4: isb_core-eco3
