@@ -163,14 +163,14 @@ isb_core is fed around the ring.
      - sg13g2_IOPadVdd
      - west vdd_0, north vdd_0 and vdd_1, south vdd_0
      - 1.08, 1.20, 1.32 V
-     - isb_core 0.169%, 2.02 mV (isb_core-signoff-7), chip 0.475%, 5.7 mV
-       (isb_chip-signoff-7)
+     - isb_core 0.169%, 2.02 mV (isb_core-signoff-8), chip 0.475%, 5.7 mV
+       (isb_chip-signoff-8)
    * - VSS
      - sg13g2_IOPadVss
      - west vss_0, north vss_0 and vss_1, south vss_0
      - 0 V
-     - isb_core 0.518%, 6.21 mV (isb_core-signoff-7), chip 0.365%, 4.38 mV
-       (isb_chip-signoff-7)
+     - isb_core 0.518%, 6.21 mV (isb_core-signoff-8), chip 0.365%, 4.38 mV
+       (isb_chip-signoff-8)
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - west iovdd_0, east iovdd_0 and iovdd_1, north iovdd_0
@@ -186,14 +186,14 @@ The static IR limit of 3% per rail is split between the levels, 2% from
 isb_core's pins to its cells and 1% from the pads to those pins, because the
 two drops add. isb_core's figures above are against its 2% and the chip's
 against its 1%. The chip's check counts ``isb_core`` as one instance drawing
-the 41.51 mW of isb_core-signoff-7, feeds each rail from ideal supplies at its
+the 41.50 mW of isb_core-signoff-8, feeds each rail from ideal supplies at its
 four pad pins on Metal5, and leaves out the pads' own current. Its worst drop
-on both rails lies on ``isb_core`` (isb_chip-signoff-7). ``make ir-levels``
+on both rails lies on ``isb_core`` (isb_chip-signoff-8). ``make ir-levels``
 adds the two levels and passes with 0.644% on VDD and 0.882% on VSS against
-3% (isb_core-signoff-7 with isb_chip-signoff-7).
+3% (isb_core-signoff-8 with isb_chip-signoff-8).
 
-isb_core draws 41.51 mW with the workload run's activity, 21.83 mW of it in
-the clock network (isb_core-signoff-7). isb_chip-signoff-7 counts isb_core
+isb_core draws 41.50 mW with the workload run's activity, 21.83 mW of it in
+the clock network (isb_core-signoff-8). isb_chip-signoff-8 counts isb_core
 with that figure and reports 90.16 mW for the chip, of which 48.66 mW is in
 the pads. No supply current per pad has been computed.
 
@@ -221,7 +221,7 @@ rst_n, with the synchronizers bypassed and CONTROL ignored. To enter shift:
 
 There are four chains, scan_in[k] to scan_out[k], each of 1,702 registers, and
 scan_out lags scan_in by exactly 1,702 cycles (``make scan-sim`` on
-isb_core-signoff-7). Together they hold all 6,808 scan flops. The chains are
+isb_core-signoff-8). Together they hold all 6,808 scan flops. The chains are
 grouped by clock tree and edge, and a lockup latch joins two groups where a
 chain changes tree or edge. Chains 0 to 2 run on core_clk's rising edge alone
 and have none, while chain 3 runs through seven groups on all four trees and
@@ -231,12 +231,13 @@ the tester must not expect them to be quiet.
 
 The four chains shift at the slow and fast corners with delays from sign-off's
 parasitics, against 125,188 timing-check limits without a violation
-(``make scan-sim`` on isb_core-signoff-7). In isb_core shift setup is +0.987
-ns at slow and hold +0.069 ns at fast (isb_core-signoff-7), and at the chip
-pins flat timing in shift passes at both corners (``make flat-timing`` on
-isb_core-signoff-7 and isb_chip-signoff-7). Sign-off's check of the chip
-through isb_core's timing model misses spi_miso in shift at slow by 0.139 ns
-(isb_chip-signoff-7, see *ISB chip pads and board timing*, section "Scan
+(``make scan-sim`` on isb_core-signoff-8). In isb_core shift setup between
+registers is +1.523 ns at slow and hold +0.071 ns at fast, and spi_miso meets
+a budget that counts the chip's clock and output pads by 0.072 ns
+(isb_core-signoff-8). At the chip pins spi_miso meets the tester's 8 ns by
+0.076 ns through isb_core's timing model (isb_chip-signoff-8), and flat timing
+in shift passes at both corners (``make flat-timing`` on isb_core-signoff-8
+and isb_chip-signoff-8; see *ISB chip pads and board timing*, section "Scan
 shift").
 
 Only shift is a timed mode. A capture cycle (scan_en at 0 with test_mode at
@@ -380,8 +381,8 @@ A few points about these views need care:
   core_clk. scan_out has no function in them, and the chip's func.sdc holds
   ``u_core/scan_out[*]`` at 0 (isb_chip-model-1). Through the model the htx
   window reads about 60 ps worse in setup and 50 ps worse in hold than flat
-  timing (isb_chip-signoff-7 against ``make flat-timing`` on
-  isb_core-signoff-7 and isb_chip-signoff-7).
+  timing (isb_chip-signoff-8 against ``make flat-timing`` on
+  isb_core-signoff-8 and isb_chip-signoff-8).
 * Flat timing of the chip needs the chip's and isb_core's SPEF stitched into
   one network per driver, which scripts/stitch_spef.py does for
   ``make flat-timing``.
@@ -389,60 +390,36 @@ A few points about these views need care:
   (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not part of the
   views. isb_core's SDCs need nothing outside them.
 * ``make views`` gathered the eighteen files above on the layouts of
-  isb_core-signoff-7 and isb_chip-signoff-7 (built from commit ef23cd7,
-  runs/isb_core-signoff-7.rst).
+  isb_core-signoff-8 and isb_chip-signoff-8 (built from commit 85f2e8c,
+  runs/isb_core-signoff-8.rst).
 
 Open items
 ----------
 
-These are the items of the sign-off that still fail or have not been judged,
-as listed in signoff/pending. isb_core passes 26 checks and the chip 27
-without DRC (isb_core-signoff-7, isb_chip-signoff-7). Setup between registers
-is met at every corner, the worst at slow being +0.076 ns from
+These are the items of the sign-off that are still open, as listed in
+signoff/pending. isb_core passes 28 checks and the chip 28, and both runs end
+SIGNOFF OPEN (isb_core-signoff-8, isb_chip-signoff-8). Setup between registers
+is met at every corner, the worst at slow being +0.043 ns from
 ``u_buffer.g_channel[1].w_valid`` to ``u_buffer.s_port_wdata[2]``
-(isb_core-signoff-7, after two ECO rounds).
+(isb_core-signoff-8).
 
-In isb_core:
-
-* The htx window at isb_core's pins misses at slow by 0.034 ns in setup
+* The htx window at isb_core's pins misses at slow by 0.035 ns in setup
   (htx_data[9], falling edge) and 0.077 ns in hold (htx_mark[1]), and is met
-  at typical and fast (isb_core-signoff-7). The best of three output
+  at typical and fast (isb_core-signoff-8). The best of three output
   structures reached -0.045 ns at slow by estimate (isb_core-htx-structures).
-* The clock port skew is 0.793 ns at slow and 0.517 ns at typical against
-  0.5 ns, because scan chain 3 begins at scan_in on a bank data register that
-  its bank gate's tree clocks late (isb_core-signoff-7).
-* Six pins exceed their slew limit at slow, one of them at typical as well
-  (isb_core-signoff-7). Four are repeater inputs on sg13g2_buf_8 pairs about
-  750 um apart along the south channel, the worst ``wire26008/A`` at 3.089 ns
-  against 2.507 ns. The other two are SRAM data inputs at 0.649 and 0.634 ns
-  against 0.595 ns. The second ECO round's own extraction counts the same six.
-* The sign-off figures kept in runs/signoff.csv are still those of the first
-  pass.
-
-In isb_chip:
-
-* The htx window at the chip pins misses at slow by 0.091 ns in setup
-  (htx_data[9]) and 0.103 ns in hold (htx_mark[1]) through isb_core's timing
-  model, and is met at typical and fast (isb_chip-signoff-7). The cause is
-  the window inside isb_core.
-* spi_miso in shift misses at slow by 0.139 ns through isb_core's timing
-  model (isb_chip-signoff-7), while flat timing in shift passes.
-* LVS passes with isb_core as a black box, whose own LVS passed in
-  isb_core-signoff-7. The check of the levels waits for isb_core to pass its
-  own sign-off (isb_chip-signoff-7).
+* At the chip pins the window misses at slow by 0.091 ns in setup
+  (htx_data[9]) and 0.102 ns in hold (htx_mark[1]) through isb_core's timing
+  model, and is met at typical and fast (isb_chip-signoff-8). Flat timing in
+  functional mode at slow misses it by 0.032 and 0.052 ns and passes
+  everything else, at fast and in shift at both corners (``make flat-timing``
+  on isb_core-signoff-8 and isb_chip-signoff-8).
+* The chip's check of the levels needs isb_core's own run to say PASS, and it
+  says OPEN because of the window (isb_chip-signoff-8). LVS passes with
+  isb_core as a black box on its own passing LVS.
 * The chip's DRC passes with the kit's extra rules and its density deck,
-  taking isb_core as a black box on its own passing DRC (isb_chip-drc-7).
+  taking isb_core as a black box on its own passing DRC (isb_chip-signoff-8).
   isb_core's DRC ran the main rules only, so the extra rules have not been
   run over isb_core's content.
-* As in isb_core, the recorded sign-off figures are those of the first pass,
-  and the chip has not been signed off on the current isb_core.
-
-Across the levels:
-
-* Flat timing in functional mode at slow fails on the htx window only (-0.031
-  ns setup, -0.053 ns hold). It passes in functional mode at fast and in
-  shift at both corners (``make flat-timing`` on isb_core-signoff-7 and
-  isb_chip-signoff-7).
 * The placer does not hold the plan's order of units by data flow. Three
   sets of placement regions timed at -10.71, -11.47 and -5.73 ns at
   placement against +0.71 ns without them, so the flow places without

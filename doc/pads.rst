@@ -33,9 +33,9 @@ Board timing
 The budgets at the pins are those of *ISB chip interface*, section "Pin
 timing". The figures below come from the project's flat timing (``make
 flat-timing``), which times ``isb_chip`` with the netlist and extracted
-parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-7 and
-isb_core-signoff-7, the seventh pass built from commit ef23cd7
-(runs/isb_core-signoff-7.rst). The slow corner is 1.08 V and 125 C, the fast
+parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-8 and
+isb_core-signoff-8, the eighth pass built from commit 85f2e8c
+(runs/isb_core-signoff-8.rst). The slow corner is 1.08 V and 125 C, the fast
 one 1.32 V and -40 C, both with 5% OCV. Every output drives 8 pF, and
 the constraints take every clock at a 50% duty cycle.
 
@@ -59,7 +59,7 @@ Functional mode
      - figure from
    * - core_clk
      - 11.428 ns period (87.5 MHz), uncertainty 0.35 ns setup and 0.05 ns hold
-     - 0.08, 0.25
+     - 0.04, 0.24
      - 5.36, 0.07
      - worst core_clk paths, inside ``isb_core``
    * - rst_n, spi_cs_n
@@ -79,17 +79,17 @@ Functional mode
      - own paths, 18 registers
    * - htx_data, htx_mark, half on the rising htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - 0.179, **-0.053** (miss)
-     - 0.493, 0.140
+     - 0.179, **-0.052** (miss)
+     - 0.492, 0.140
      - own paths
    * - htx_data, htx_mark, half on the falling htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - **-0.031** (miss), 0.103
-     - 0.145, 0.501
+     - **-0.032** (miss), 0.104
+     - 0.144, 0.501
      - own paths
    * - hevt
      - valid 2 to 12 ns after the rising hclk edge
-     - at least 6.13, at least 0.33
+     - at least 6.14, at least 0.33
      - 7.62, at least 0.10
      - worst hclk paths, hevt's own for setup at fast
    * - bc_data, bc_ctl
@@ -101,17 +101,17 @@ Functional mode
    * - spi_mosi (in), spi_miso (out)
      - spi_mosi driven 0 to 10 ns after the rising spi_sclk edge, spi_miso
        valid from 10 ns before that edge until it (20% of 50 ns)
-     - at least 7.56, at least 0.33
+     - at least 7.57, at least 0.34
      - at least 8.86, at least 0.10
      - worst spi_sclk paths, inside ``isb_core``
 
 The host transmit window misses its budget at the slow corner (``make
-flat-timing`` on isb_core-signoff-7 and isb_chip-signoff-7), and it is the only
-functional figure that does. On the rising edge htx_mark[1] leaves 0.053 ns
-too early, and on the falling edge htx_data[9] leaves 0.031 ns too late::
+flat-timing`` on isb_core-signoff-8 and isb_chip-signoff-8), and it is the only
+functional figure that does. On the rising edge htx_mark[1] leaves 0.052 ns
+too early, and on the falling edge htx_data[9] leaves 0.032 ns too late::
 
-    FAIL htx window rise              data -0.984 to +0.751 ns from htx_clk, setup slack 0.179 (htx_data[7]), hold slack -0.053 (htx_mark[1])
-    FAIL htx window fall              data -0.891 to +1.025 ns from htx_clk, setup slack -0.031 (htx_data[9]), hold slack 0.103 (htx_mark[1])
+    FAIL htx window rise              data -0.983 to +0.752 ns from htx_clk, setup slack 0.179 (htx_data[7]), hold slack -0.052 (htx_mark[1])
+    FAIL htx window fall              data -0.890 to +1.026 ns from htx_clk, setup slack -0.032 (htx_data[9]), hold slack 0.104 (htx_mark[1])
 
 Most of the window goes to the 30 mA pads themselves. Into 8 pF at slow, with
 OCV, the pad of htx_data[9] rises in 4.09 ns while that of htx_clk falls in
@@ -120,14 +120,14 @@ take 1.80 and 1.30 ns, and the window holds. Note that the data offsets in
 these lines are taken before the shared part of the hclk tree is credited
 back (0.18 ns for htx_mark[1] on the rising edge, 0.24 ns for htx_data[9] on
 the falling one), so they look wider than the window. The slacks are the
-figures to hold against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-7,
+figures to hold against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-8,
 which sees ``isb_core`` through its timing model, reads the same window at
--0.091 ns setup and -0.103 ns hold.
+-0.091 ns setup and -0.102 ns hold.
 
 core_clk meets its period at both corners. At slow its worst path ends at
-u_core/u_buffer.s_port_wdata[2] inside ``isb_core`` with 0.08 ns to spare.
+u_core/u_buffer.s_port_wdata[2] inside ``isb_core`` with 0.04 ns to spare.
 This is the endpoint of the worst register-to-register setup slack in
-isb_core-signoff-7 (+0.076 ns). The fast corner passes throughout.
+isb_core-signoff-8 (+0.043 ns). The fast corner passes throughout.
 
 The budgets of hevt and lrx count from their clocks at the pins, and those of
 the back channel from bc_clk at its own pin, because bc_clk reaches no
@@ -176,14 +176,14 @@ must be 0, and scan_out is driven low.
      - figure from
    * - scan_in
      - driven 0 to 8 ns after the rising core_clk edge
-     - at least 3.38, at least 0.25
-     - at least 19.65, at least 0.07
+     - at least 3.59, at least 0.24
+     - at least 8.19, at least 0.07
      - worst core_clk paths
    * - scan_out, spi_miso, htx_clk, htx_data, htx_mark
      - valid from 8 ns before the rising core_clk edge until that edge
-     - 3.38 (spi_miso), at least 0.25
-     - at least 19.65, at least 0.07
-     - worst core_clk paths, spi_miso's own for setup at slow
+     - 3.59 (spi_miso), at least 0.24
+     - 8.19 (spi_miso), at least 0.07
+     - worst core_clk paths, spi_miso's own for setup
    * - bc_data, bc_ctl
      - valid from 16 ns before the rising bc_clk edge at its pin until that
        edge
@@ -193,8 +193,8 @@ must be 0, and scan_out is driven low.
 
 Both corners pass in shift (``flat timing shift slow: PASS``, ``flat timing
 shift fast: PASS``). Sign-off's own check of the chip, which sees
-``isb_core`` through its timing model, misses spi_miso in shift at slow by
-0.139 ns (isb_chip-signoff-7). There the budget counts from core_clk at its
+``isb_core`` through its timing model, passes spi_miso in shift at slow by
+0.076 ns (isb_chip-signoff-8). There the budget counts from core_clk at its
 pin (8 ns of output delay in its effective constraints), while flat timing
 counts it from the mean arrival of core_clk at its registers
-(``at_mean_arrival``). The miss is open in signoff/pending.
+(``at_mean_arrival``), hence the larger flat figure.

@@ -1275,8 +1275,9 @@ Verification
 
 The 6-cycle bound is met when the testbench shows it at every bank.
 
-Per-bank timing of isb_core-signoff-7 (the seventh pass with two ECO rounds,
-built from commit ef23cd7) with isb_chip-signoff-7, flat across both levels:
+Per-bank timing of isb_core-signoff-8 (the eighth pass, with two timing ECO
+rounds and two last rounds, built from commit 85f2e8c) with isb_chip-signoff-8,
+flat across both levels:
 routed length of each bank's request nets (address, data, controls from the
 channel registers to the SRAM) and return nets (SRAM data out to the channel),
 worst setup slack at the slow corner and worst hold slack at the fast corner
@@ -1299,57 +1300,57 @@ unit-buffer``) at every bank.
    * - 0
      - 220
      - 17071
-     - 8.899
+     - 8.900
      - 0.112
      - 64
      - 1309
      - 1.662
      - 2.928
    * - 1
-     - 158
-     - 12474
-     - 9.237
-     - 0.116
+     - 159
+     - 12475
+     - 9.241
+     - 0.087
      - 64
      - 1324
-     - 1.711
+     - 1.710
      - 2.916
    * - 2
      - 236
      - 17392
      - 8.458
-     - 0.125
+     - 0.124
      - 64
      - 860
      - 1.778
      - 2.870
    * - 3
-     - 134
-     - 12342
-     - 8.564
-     - 0.106
+     - 139
+     - 12354
+     - 8.566
+     - 0.105
      - 64
      - 1258
-     - 1.649
-     - 2.910
+     - 1.643
+     - 2.911
    * - 4
      - 317
      - 15960
-     - 8.140
+     - 8.141
      - 0.100
      - 64
      - 1343
      - 1.667
      - 2.932
    * - 5
-     - 150
-     - 11553
-     - 8.525
-     - 0.107
+     - 154
+     - 11646
+     - 8.536
+     - 0.089
      - 66
      - 2228
-     - 1.363
-     - 2.914
+     - 1.353
+     - 2.915
    * - 6
      - 213
      - 14652
@@ -1362,8 +1363,8 @@ unit-buffer``) at every bank.
    * - 7
      - 227
      - 13280
-     - 8.461
-     - 0.092
+     - 8.464
+     - 0.088
      - 65
      - 1758
      - 1.363

@@ -73,3 +73,9 @@ isb_chip-signoff-7,ef23cd7,signoff without drc,-0.1394,,-0.10318,,,,SIGNOFF PART
 isb_core-scan-7,ef23cd7,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-7; 125188 timing-check limits without violation
 isb_chip-drc-7,ef23cd7,signoff drc,,,,,0,,drc passes but for its pending row (removed): isb_core taken as a black box on its passing run; extra rules and density run; 2654 s; 1066 bond-pad markers not counted
 isb_chip-release-7,ef23cd7,signoff --release,-0.1394,,-0.10318,,0,,SIGNOFF FAIL: 27 passed; failed drc (its pending row only) slack (htx window and spi_miso in shift) levels record
+isb_core-eco3-8 (first trial),4754f34 before the pin-buffer fix,5_4_eco3,0.048,0.00,0.071,,,,last round on isb_core-eco2-7: 17 buffers on 9 long nets; 9 SRAM pin buffers moved off their pins by the off-bank move; one SRAM input left at 0.605 ns in a timing-only run (isb_core-preview-8)
+isb_core-eco3-8,4754f34,5_4_eco3,0.043,0.00,0.071,,,,last round: chain 3 swapped; 17 buffers on 9 long nets; 9 SRAM pin buffers; spi_miso path to buf_4 and sdfrbpq_2; 6 hold buffers; 61 nets rerouted; one SRAM input at 0.603 ns left by rerouted neighbours
+isb_core-eco4-8,85f2e8c,5_4_eco4,0.043,0.00,0.071,,,,eco_last.tcl again without the chain swap: one SRAM pin buffer; 2 nets rerouted; no slew or capacitance miss
+isb_core-signoff-8,85f2e8c,signoff --record,-0.035232,,-0.076794,,0,932115,SIGNOFF OPEN: 28 passed; open slack (htx window only); setup between registers +0.043 ns; port skew 0.460 ns; electrical clean; spi_miso shift +0.072 ns on the chip's budget; figures recorded in runs/signoff.csv
+isb_chip-signoff-8,85f2e8c,signoff --record,-0.091434,,-0.1024,,0,,SIGNOFF OPEN: 28 passed; open slack (htx window only; spi_miso in shift +0.076387 ns) and levels (isb_core OPEN); DRC with extra rules and density passes in 2588 s; LVS with isb_core inside passes; figures recorded in runs/signoff.csv
+isb_core-scan-8,85f2e8c,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-8 (chain 3 from the swapped register); 125188 timing-check limits without violation

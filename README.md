@@ -10,38 +10,44 @@ window, and sends the bus-interval count back to the camera end. It is built
 in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 (all logic and the SRAMs) and the chip top `isb_chip` (pads, seal ring, fill).
 
-![isb_core routed](runs/isb_core-signoff-7.png)
+<img src="runs/isb_chip-signoff-4.png" width="360" alt="isb_chip layout">
 
-*isb_core as signed off in the seventh pass (run isb_core-signoff-7): two
-columns of four banks with the channels between their pin edges, logic in the
-west and east columns, the middle of the central gap blocked (hatched) except
-for core_clk's trunk to the south channel, the keep-out at the southeast
-corner, and the fill of decap cells around the logic. The chip is in
-runs/isb_chip-signoff-4.png.*
+*isb_chip: 88 pads round a square die of 3,681.72 um with the seal ring, the
+core ring and its straps, and `isb_core` in the middle (drawn by `make
+isb_chip-final-picture`; the chip's own layout is the same in
+isb_chip-signoff-8). `isb_core` as routed in the eighth pass is in
+runs/isb_core-signoff-8.png: two columns of four banks with the channels
+between their pin edges, logic in the west and east columns, and the keep-out
+at the southeast corner.*
 
-The design is **not signed off**. The first pass (runs isb_core-route-3,
-isb_core-signoff-1 and isb_chip-signoff-1) is the one whose figures
-runs/signoff.csv holds. The second pass's failures (isb_core-signoff-2,
+The design is **not signed off**: both levels give SIGNOFF OPEN, and the only
+item open at either is the htx window at slow. The latest sign-off is the
+eighth pass (runs/isb_core-signoff-8.rst), the seventh pass's routed database
+(trunk 23782d3, timing ECO in two rounds) with two last ECO rounds of
+flow/isb_core/eco_last.tcl (commits 4754f34 and 85f2e8c; HEAD builds the same
+database). isb_core-signoff-8 passes 28 checks, among them setup between
+registers at every corner (+0.043 ns at slow), hold in both modes, port skew
+(0.460 ns against 0.5 ns), slew, load and fanout, shift-mode outputs on the
+chip's own budget, lock, DRC, LVS, routing, IR, mutants and coverage. It is
+open on the htx window at its pins only (-0.035 ns setup, -0.077 ns hold at
+slow, met at typical and fast). isb_chip-signoff-8 passes 28 checks, DRC with
+the kit's extra rules and density among them, and LVS with `isb_core` inside.
+It is open on the htx window at its pins (-0.091 / -0.102 ns at slow through
+`isb_core`'s timing model) and on levels, which needs `isb_core` to pass. Flat
+timing misses only the htx window, at slow in func (-0.032 / -0.052 ns). Both
+runs were made with `--record`, so runs/signoff.csv holds their figures. The
+release runs were made in the seventh pass (isb_core-signoff-7 and
+isb_chip-release-7); a `--release` run fails on any open item, so release 1.0
+is not declared. The htx window has been tried with three output structures
+(runs/isb_core-htx-structures.rst) and stays in signoff/pending with its
+figure and cause, as does each other open item.
+
+The first pass (runs isb_core-route-3, isb_core-signoff-1 and
+isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
 isb_chip-signoff-2, commit 524369b) led to the revision of the specification
 (the plan's section on the revision after the first full pass, reviewed in
 doc/design_review.rst rows 20 to 32) and to the RTL, flow and test changes
-since. The latest sign-off is the seventh pass: one tree per region for
-core_clk's registers with a trunk down the central gap to the south channel
-(23782d3) and the ECO in two rounds, built with the flow of commit ef23cd7
-(HEAD builds the same database; runs/isb_core-signoff-7.rst).
-isb_core-signoff-7, run with `--release`, passes 26 checks: among them setup
-between registers at every corner (+0.076 ns at slow), hold in both modes,
-lock, DRC, LVS, routing, IR and the grid. It fails on the htx window (-0.034 /
--0.077 ns at slow), on port skew (0.793 ns at chain 3's first register), on
-six slew misses that the second ECO round left (worst 3.089 ns against 2.507
-ns on a repeater input) and on its record. The chip around it
-(isb_chip-signoff-7, without DRC) passes 27 checks and LVS with isb_core
-inside, and misses the htx window at its pins (-0.091 / -0.103 ns at slow)
-and spi_miso in shift (-0.139 ns through isb_core's timing model, -0.922 ns
-in the sixth pass; the flat timing in shift passes). Flat timing at slow in
-func misses only the htx window. The chip's DRC passes (isb_chip-drc-7, 44
-minutes, with isb_core as a black box on its own passing DRC). The chip's `--release` (isb_chip-release-7) passes 27 checks and fails on the htx window, spi_miso in shift, levels and its record, and on the DRC row that was removed after it started; release 1.0 is not declared. What still fails stands in signoff/pending, a row
-each with its figure and the run that gave it.
+since.
 
 **RTL freeze** is declared again at commit 2e98635, after the changes that
 the second pass's reports and failing tests gave reasons for: the register
@@ -66,25 +72,25 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-7 (ef23cd7) |
+| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-8 (85f2e8c) |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same run |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties), 50,715 placed | isb_core-signoff-7, `make utilization` on it |
-| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.46% placed after the ECO | isb_core-signoff-7 |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-7, isb_chip-signoff-7 (ef23cd7) |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%) | isb_core-signoff-7, isb_chip-signoff-7 |
-| setup, func, slow, sign-off parasitics | no violation | met between registers, +0.076 ns at slow after two ECO rounds (-0.011 ns in isb_core-signoff-6); shift met (+0.987 ns); typical and fast met | isb_core-signoff-7 (ef23cd7) |
-| hold, both modes | no violation | met at every corner outside the htx window (fast +0.069 ns) | isb_core-signoff-7 |
-| slew and load | within sign-off's limits | load met; slew missed at 6 pins at slow (4 repeater inputs, worst 3.089 ns against 2.507 ns, and 2 SRAM data inputs) | isb_core-signoff-7 (met in isb_core-signoff-6) |
-| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.034 ns setup, -0.077 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-7, isb_core-htx-structures |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.091 ns setup, -0.103 ns hold at slow through the timing model; flat timing -0.031 / -0.053 ns at slow; met at fast | isb_chip-signoff-7, `make flat-timing` on it |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout and clock pin slew met; port skew 0.793 ns at chain 3's first register (a bank data register at scan_in) | isb_core-signoff-7 |
-| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.475% (VDD), 0.365% (VSS); `make ir-levels` passes | isb_core-signoff-7, isb_chip-signoff-7 |
-| DRC | clean | isb_core: passes, with decap fill; isb_chip: passes, with the extra rules and density (Activ 41.24%, Metal2 35.89% against 35%), isb_core as a black box | isb_core-signoff-7, isb_chip-drc-7 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-7, isb_chip-signoff-7 |
-| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-7 |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-7 and isb_chip-signoff-7 |
+| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties) | isb_core-signoff-8, `make utilization` on it |
+| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.47% placed after the ECO | isb_core-signoff-8 |
+| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches | isb_core-signoff-8, isb_chip-signoff-8 (85f2e8c) |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%); the chip's three survivors are caught by unit testbenches (`make mutant-tests`) | isb_core-signoff-8, isb_chip-signoff-8; `make mutant-tests` at dde7ec5 |
+| setup, func, slow, sign-off parasitics | no violation | met between registers, +0.043 ns at slow (+0.076 ns in isb_core-signoff-7); shift met, spi_miso +0.072 ns on the chip's budget and +0.076 ns at the chip's pins; typical and fast met | isb_core-signoff-8 (85f2e8c), isb_chip-signoff-8 |
+| hold, both modes | no violation | met at every corner outside the htx window (fast +0.071 ns) | isb_core-signoff-8 |
+| slew and load | within sign-off's limits | met at every corner; worst slew an SRAM data input at 0.512 ns against 0.595 ns at slow (six misses in isb_core-signoff-7) | isb_core-signoff-8 |
+| htx window at the partition's pins | +/-0.25 ns at slow, typical and fast | -0.035 ns setup, -0.077 ns hold at slow, met at typical and fast; the best of three structures -0.045 ns at slow with estimates on its new nets | isb_core-signoff-8, isb_core-htx-structures |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | -0.091 ns setup, -0.102 ns hold at slow through the timing model; flat timing -0.032 / -0.052 ns at slow; met at fast | isb_chip-signoff-8, `make flat-timing` on it |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout, clock pin slew (69.8 ps) and port skew (core_clk 0.460 ns against 0.5 ns at slow) met | isb_core-signoff-8 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.475% (VDD), 0.365% (VSS); `make ir-levels` passes | isb_core-signoff-8, isb_chip-signoff-8 |
+| DRC | clean | isb_core: passes, with decap fill; isb_chip: passes, with the extra rules and density, isb_core as a black box on its own passing run | isb_core-signoff-8, isb_chip-signoff-8 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes with isb_core inside | isb_core-signoff-8, isb_chip-signoff-8 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-8 |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section | isb_core-signoff-8 and isb_chip-signoff-8 |
 
 Figures marked as runs name the record under runs/.
 
@@ -98,26 +104,24 @@ both levels with coverage and mutants in CI; the four-state simulation; scan
 stitching; the timing model of `isb_core` with its forwarded clocks and shift
 arcs; the tree stage (gate buffers, fanout 8, matched htx spine, test-clock
 muxes kept single and without delay chains); global and detailed routing
-without overflow or violation; at `isb_core`'s sign-off (isb_core-signoff-7)
-setup between registers and hold in both modes at every corner, setup in
-shift, load, the shift-mode outputs, the grid, IR, the die area, the
-crossings, DRC, LVS and routing; at the chip, 27 checks without DRC and LVS
-with `isb_core` inside (isb_chip-signoff-7) and its DRC (isb_chip-drc-7); flat timing in shift and at the
-fast corner, the IR split and utilization (`make flat-timing`, `make
-ir-levels`, `make utilization`); the per-bank report; the chip's square die
-and its fill as cell arrays.
+without overflow or violation; the ECO in two timing rounds and two last
+rounds for what routing broke; at `isb_core`'s sign-off (isb_core-signoff-8)
+every check but the htx window, among them setup between registers and hold
+in both modes at every corner, port skew, slew and load, the shift-mode
+outputs on the chip's budget, the grid, IR, the die area, the crossings, DRC,
+LVS and routing; at the chip (isb_chip-signoff-8) every check but the htx
+window and levels, among them DRC with the extra rules and density and LVS
+with `isb_core` inside; flat timing in shift and at the fast corner, the scan
+shift simulation of the final netlist, the IR split and utilization (`make
+flat-timing`, `make scan-sim`, `make ir-levels`, `make utilization`); the
+per-bank report; the chip's square die and its fill as cell arrays; unit tests
+that catch the mutants surviving at the chip's pins.
 
-Open, each a row in signoff/pending: six slew misses after the second ECO
-round (isb_core-signoff-7); the port skew of chain 3's first register, a bank
-data register behind scan_in (the ECO's swap of that register,
-flow/isb_core/chain_starts.tcl, is written and off until it has been through
-sign-off, runs/isb_core-chain-start.rst); the htx window at the partition's
-and the chip's pins (three structures tried, the best -0.045 ns at slow by
-estimate), which is also all that flat timing misses at slow in func;
-spi_miso in shift at the chip pins through isb_core's timing model (-0.139
-ns), where isb_core's shift budget leaves out the core_clk input pad; the
-chip's levels; unit placement by regions, which this placer does not
-hold.
+Open, each a row in signoff/pending: the htx window at the partition's and
+the chip's pins (three structures tried, the best -0.045 ns at slow by
+estimate), which is also all that flat timing misses at slow in func; the
+chip's levels, which waits on `isb_core`'s window; unit placement by regions,
+which this placer does not hold. Release 1.0 waits on the htx window.
 
 Known weaknesses:
 
@@ -160,8 +164,12 @@ Known weaknesses:
   that scan_chains.tcl describes. Stitching on registers placed first raised
   the wire length by 4 to 10% and worsened global route
   (runs/isb_core-chain-start.rst), so it stays as it is.
-- The second ECO round can leave slew misses on repeater nets that its
-  routing lengthens: six in isb_core-signoff-7, none in isb_core-signoff-6.
+- The timing rounds of the ECO repair on placement estimates, so routing can
+  take a net over its slew limit (six in isb_core-signoff-7). The last round
+  buffers such nets on their routed parasitics, but the detailed router
+  reroutes neighbours of the nets it is given, and one SRAM input that had
+  read 0.536 ns came out at 0.603 ns after the first last round. The flow runs
+  the last round twice; it does not repeat it until nothing is left.
 - The flow writes the synthesized netlist's constraints before the scan swap,
   and the tool drops an exception whose registers are replaced, so the
   register read's multicycle path is set on the scan netlist only (from the
@@ -207,7 +215,8 @@ the twelve runs of `make test`. `make shift-crossings` lists the paths
 between test-mode trees in shift mode on the routed database.
 
 `make signoff` rebuilds both levels from the sources (synthesis, floorplan,
-placement, tree, routes, the ECO in two rounds, final, GDS, views, the chip) and runs `signoff`
+placement, tree, routes, the ECO in two timing rounds and two last rounds,
+final, GDS, views, the chip) and runs `signoff`
 on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
@@ -215,8 +224,10 @@ report, utilization and the IR split, and `project-checks-bad` for their
 failing cases). On the current design, from an empty build folder, synthesis
 to global route of `isb_core` took about 15 min (4 threads), detailed route
 with its antenna rounds 24 min (8 threads), the ECO's first round 92 min of
-its 120-minute limit and its second round 60 min, and the sign-off of
-`isb_core` 42 min, most of it in the routing check (isb_core-signoff-7).
+its 120-minute limit and its second round 60 min (isb_core-signoff-7), the
+last rounds 21 and 14 min, and the sign-off of `isb_core` 37 min and of the
+chip 43 min, most of each in the routing and DRC checks (isb_core-signoff-8,
+isb_chip-signoff-8).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
