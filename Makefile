@@ -15,6 +15,7 @@ include scripts/checks.mk
 # the test command of the README, run by CI
 test:
 	scripts/run_checks.sh unit-buffer unit-link unit-ring unit-hostio mutant-tests mutant-tests-bad \
+	  mutant-proofs mutant-proofs-bad \
 	  fourstate fourstate-bad bench-core bench-chip cov-core cov-chip \
 	  isb_core-place core-checks scan-sim-place scan-sim-bad early-core early-chip
 
@@ -40,6 +41,17 @@ mutant-tests:
 mutant-tests-bad:
 	out=$$(tests/cases/mutants/run.sh tests/cases/mutants/bad/comment_only.patch); status=$$?; \
 	echo "$$out"; [ $$status -ne 0 ] && grep -q '^survived comment_only' <<< "$$out"
+
+# mutant equivalence proofs
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	tests/cases/mutants/proofs/run.sh
+
+mutant-proofs-bad:
+	out=$$(tests/cases/mutants/proofs/run.sh clk_rst_host_core_bad frame_rx_request_last_bad); status=$$?; \
+	echo "$$out"; [ $$status -ne 0 ] && \
+	grep -q '^failed clk_rst_host_core_bad: assertion .* fails at step' <<< "$$out" && \
+	grep -q '^failed frame_rx_request_last_bad: assertion .* fails at step' <<< "$$out"
 
 # chip testbench at both levels; mutants at the partition, which holds all the RTL but the pads
 bench-core:

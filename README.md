@@ -128,11 +128,13 @@ Known weaknesses:
 - Two mutants survive at `isb_core` that no test at the pins provokes:
   `rst_n && host_run` stuck at 1 in clk_rst.v line 64 (the synchronizer it
   feeds is cleared by the same term) and `u_frame_rx.request_last` without
-  reset (read only with `w_req_valid`, which is loaded with it). Both were
-  shown equivalent at their units' outputs by proofs run in this pass (a
-  SymbiYosys PDR miter of `clk_rst`, and k-induction of the invariant that
-  `request_last` equals an unreset copy whenever `w_req_valid` is high); the
-  proof scripts are not kept in the repository. At `isb_chip` three survive at
+  reset (read only with `w_req_valid`, which is loaded with it). `make
+  mutant-proofs` shows both equivalent with SymbiYosys: a PDR miter of
+  `clk_rst` against its mutant over all outputs, and k-induction of the
+  invariant that the unreset `request_last` equals the reset one whenever
+  `w_req_valid` is high (the step from that invariant to frame_rx's outputs is
+  argued, not proved). `make mutant-proofs-bad` must fail on a non-equivalent
+  neighbour (line 63) and on the invariant without its guard. At `isb_chip` three survive at
   the pins: the SPI toggle synchronizer's first stage inverted, the condition
   `(bit_count == 6'd39) && !command_read` stuck at 1 (spi_slave.v line 74) and
   `itp_valid` inverted in the scheduler's capture (scheduler.v line 134). Unit
@@ -194,7 +196,7 @@ Known weaknesses:
 The tools it needs are on the machine: the `signoff` command, which is the
 project's sign-off (only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with the IHP SG13G2 platform, the IHP SG13G2 kit in
-`$PDK_ROOT`, Yosys, OpenROAD, Verilator, Icarus Verilog 13, KLayout and, for
+`$PDK_ROOT`, Yosys, SymbiYosys, OpenROAD, Verilator, Icarus Verilog 13, KLayout and, for
 `make model`, the Debian package rumur.
 
 The test command, which CI runs through .ci/run:
@@ -202,7 +204,8 @@ The test command, which CI runs through .ci/run:
     make test
 
 It runs the unit testbenches, five RTL mutants that they must catch and a
-harmless patch that must survive, the four-state simulation and its failing case,
+harmless patch that must survive, the equivalence proofs of two mutants and
+their failing cases, the four-state simulation and its failing case,
 the chip testbench at both levels with mutants and coverage through `signoff
 run --only`, the flow of `isb_core` through detailed placement with its
 floorplan and scan checks and their failing cases, the scan shift simulation
