@@ -136,7 +136,7 @@ views: isb_core-views isb_chip-gds
 	done
 	cp $(CORE_VIEWS_DIR)/isb_core_slow.spef $(CORE_VIEWS_DIR)/isb_core_typ.spef \
 	  $(CORE_VIEWS_DIR)/isb_core_fast.spef $(VIEWS)/
-	cp flow/isb_core/func.sdc $(VIEWS)/isb_core.sdc
+	cat flow/isb_core/func.sdc flow/isb_core/htx_window.sdc > $(VIEWS)/isb_core.sdc
 	cp flow/isb_core/shift.sdc $(VIEWS)/isb_core_shift.sdc
 	for stem in gds v; do \
 	  cp $(CHIP_RESULTS)/6_final.$$stem $(VIEWS)/isb_chip.$$stem || exit 1; \

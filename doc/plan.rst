@@ -989,14 +989,34 @@ the data, which hold repair places. A data delay of about 4 to 5 ns at the slow
 corner, about 2 ns at the fast, sits inside both windows.
 
 On the host bus, every output is launched within +/-0.8 ns of htx_clk's edges
-at the pins. At 8 pF the 30 mA output pad rises in 3.90 ns and falls in 3.73 ns
-at the slow corner, and with 5% OCV the spread between the earliest and the
-latest edge is 0.55 ns. That leaves +/-0.248 ns at the core pins, and after the
-0.05 ns of htx_clk uncertainty about 0.2 ns for the hclk tree's unshared part
-to the 21 DDR cells, the cells themselves and their wires to the pins. This is
+at the pins. At 8 pF the 30 mA output pad rises in 3.88 ns and falls in 3.73 ns
+at the slow corner (the kit's pad Liberty), with 5% OCV. htx_clk passes its pad
+in one direction at each edge, rising at its rising edge and falling at its
+falling edge, while a data bit may do either. At the rising edge the pads can
+therefore make data late by at most 1.05 x 3.88 - 0.95 x 3.88 = 0.39 ns and
+early by at most 1.05 x 3.88 - 0.95 x 3.73 = 0.53 ns, and at the falling edge
+late by 0.53 ns and early by 0.37 ns. The first budget took 0.55 ns on both
+sides of both edges, which left a symmetric +/-0.248 ns at the core pins.
+Taken edge by edge, with 0.02 ns for the chip's nets, the 0.75 ns left after
+htx_clk's uncertainty leaves the partition 0.20 ns on the long side of each
+edge and 0.34 ns on the short one: data may follow the rising edge by 0.34 ns
+and lead it by 0.20 ns, and follow the falling edge by 0.20 ns and lead it by
+0.34 ns. The long sides are 0.535 ns at typical and 0.50 ns at fast, within the
+same allowance. Sign-off and the hand-off SDC read this budget
+(``flow/isb_core/htx_window.sdc``) after ``func.sdc``; the flow keeps
+``func.sdc``'s symmetric +/-0.25 ns, which is tighter on every side. This is
 the tightest interface of the chip. Every DDR output, htx_clk too, is the XOR
 of a rising-edge and a falling-edge register placed at its pad, so no clock is
 used as data.
+
+With the symmetric budget the partition's check and the chip's disagree: a
+window centred at the core pins lies early at the chip pins against the rising
+edge and late against the falling one, by about 0.1 ns each at slow. The DDR
+cells therefore set htx_clk's own edges apart (structure 4,
+``flow/isb_core/htx_structure4.tcl``): its rise register takes hclk ahead of
+its leaf buffer through two inverters, about 0.05 ns earlier, and its fall
+register behind two more inverters, about 0.07 ns later. The record of the
+four structures is runs/isb_core-htx-structures.rst.
 
 The pins of htx_data and htx_clk span about 1.9 mm of the east edge and those
 of htx_mark 0.4 mm of the north edge, so neither a cluster of the DDR cells at

@@ -1,5 +1,5 @@
-isb_core-htx-structures: second and third structure for the htx window
-======================================================================
+isb_core-htx-structures: four structures for the htx window
+===========================================================
 
 Each htx output (htx_data, htx_mark and htx_clk itself) leaves isb_core
 through a DDR cell: a rise and a fall register on the hclk spine, a gate that
@@ -61,3 +61,62 @@ Not run or not met
   is short by the spine's derate and by htx_clk's own heavy fall-register Q
   net. The falling edge as a whole is 0.002 ns short of fitting at slow even
   if it were centred perfectly.
+
+Structure 4: the pads' rise and fall, and htx_clk's edges set apart
+-------------------------------------------------------------------
+
+The chip pins show what the partition's symmetric window hides. On the routed
+database of isb_chip-signoff-8 (structure 1 inside isb_core-signoff-8), every
+output's setup and hold slack against the same htx_clk edge add up to +0.017 to
++0.047 ns at slow, so the chip window has room; but the rising edge reads setup
++0.095 to +0.144 ns and hold -0.060 to -0.102 ns, and the falling edge setup
+-0.017 to -0.091 ns and hold +0.043 to +0.108 ns. htx_clk passes its pad in one
+direction at each edge and the 30 mA pad rises slower than it falls (3.88
+against 3.73 ns at slow, 8 pF), so against the rising edge the pads make data
+early by up to 0.53 ns and late by up to 0.39 ns, and against the falling edge
+the reverse (``flow/isb_core/htx_window.sdc`` has the arithmetic). A window
+centred at the partition's pins is therefore about 0.1 ns off centre at the
+chip pins on each edge, in opposite directions, and no structure can meet both
+the symmetric +/-0.25 ns at the partition and +/-0.8 ns at the chip.
+
+Structure 4 keeps structure 3's cells and sets htx_clk's own edges apart: its
+rise register takes hclk from the spine's repeater net, ahead of the leaf
+buffer, through two sg13g2_inv_2 (about 0.05 ns earlier), and its fall register
+takes the spine inverter's output through two more sg13g2_inv_2 (about 0.07 ns
+later). The partition is then judged against the window that the chip leaves it
+edge by edge (``htx_window.sdc``: data may follow the rising edge by 0.34 ns and
+lead it by 0.20 ns, and the reverse at the falling edge), which sign-off and the
+hand-off SDC read after ``func.sdc``.
+
+Estimates. ``scripts/htx_whatif.tcl`` reads a sign-off run's database and
+extraction for one corner, applies an edit script at isb_core, and prints each
+output's worst setup and hold slack per htx_clk edge. On isb_core-signoff-8 and
+isb_chip-signoff-8 without edits it reproduces the sign-off figures (-0.035 /
+-0.077 ns and -0.091 / -0.102 ns at slow). The nets that an edit creates or
+reconnects carry only their pins' capacitance. The chip figures of an edited
+partition are estimated output by output as the partition's figure plus the
+difference between the two runs' figures for the same output, edge and check.
+
+==============================  =======  ===========================  ========================
+structure                       corner   isb_core setup / hold (ns)   chip pins, +/-0.8 ns
+==============================  =======  ===========================  ========================
+1, routed (signoff-8), +/-0.25  slow     -0.035 / -0.077              -0.091 / -0.102 (run)
+1                               typical  +0.042 / +0.021              +0.016 / +0.013 (run)
+1                               fast     +0.095 / +0.085              +0.116 / +0.113 (run)
+3, +/-0.25                      slow     +0.011 / -0.040              -0.031 / -0.034
+3, per edge                     slow     +0.025 / +0.005              same
+4, +/-0.25                      slow     -0.053 / -0.102              +0.018 / +0.018
+4, per edge                     slow     +0.081 / +0.038              same
+4, per edge                     typical  +0.121 / +0.114              +0.095 / +0.101
+4, per edge                     fast     +0.144 / +0.144              +0.165 / +0.172
+==============================  =======  ===========================  ========================
+
+Trials on the way, each at slow: structure 3 with sg13g2_inv_1 in place of
+sg13g2_inv_2 lowered the worst sum at the partition from +0.042 to +0.026 ns;
+sg13g2_sdfrbpq_1 registers from +0.042 to +0.033 ns; the markers' leaf buffers
+at sg13g2_buf_4 or sg13g2_buf_2 and sg13g2_inv_1 on every fall register's clock
+moved single edges by 0.01 to 0.04 ns and left the sums unchanged. Clocking
+htx_clk's rise register straight from the repeater net moved its edge by about
+0.12 ns and left setup at the chip at -0.036 ns, and a sg13g2_buf_1 behind its
+fall register's inverter moved that edge by about 0.09 ns and left hold at the
+chip at -0.034 ns: each too far, hence the inverter pairs.

@@ -26,9 +26,10 @@ role = "fast"
 rc = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# htx_window.sdc restates the htx window edge by edge, as the chip's pads leave it
 [[mode]]
 name = "func"
-sdc = ["flow/isb_core/func.sdc"]
+sdc = ["flow/isb_core/func.sdc", "flow/isb_core/htx_window.sdc"]
 
 [[mode]]
 name = "shift"
@@ -124,10 +125,12 @@ modes = ["func"]
 input_ns = [1.98, 12.61]
 against = "pin"
 
+# htx: 0.20 ns on the long side of each htx_clk edge and 0.34 ns on the short one
+# (htx_window.sdc); this entry holds the short side, the SDC the long one
 [[timing.port]]
 name = ["htx_data", "htx_mark"]
 modes = ["func"]
-output_ns = [0.25, -0.25]
+output_ns = [0.39, -0.39]
 both_edges = true
 against = "pin"
 
