@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco5 isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco5 isb_core-eco6 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -187,18 +187,30 @@ isb_core-eco4: isb_core-eco3
 
 # The htx DDR cells' structure 4 (htx_structure4.tcl), made by the last round's script
 # (eco_htx.tcl) on the previous round's own extraction. The window is judged against
-# htx_window.sdc (runs/isb_core-htx-structures.rst). Its SPEF is the one the views carry.
-ECO_LAST = 5_4_eco5
+# htx_window.sdc (runs/isb_core-htx-structures.rst).
+ECO5_OUTPUT = 5_4_eco5
 isb_core-eco5: isb_core-eco4
 	scripts/stage.sh isb_core-eco5 "build/stamps/isb_core-eco4 flow/isb_core/eco_htx.tcl flow/isb_core/htx_structure4.tcl flow/isb_core/htx_eco.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
-	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO4_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO4_OUTPUT)_fast.spef run \
-	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_htx.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_htx.tcl RUN_LOG_NAME_STEM=$(ECO5_OUTPUT); \
+	    test -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO5_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
+
+# The htx DDR cells' sizes (htx_trim.tcl), which centre each output's window at the
+# chip pins, made by the last round's script (eco_edit.tcl) on the previous round's
+# own extraction. Its SPEF is the one the views carry.
+ECO_LAST = 5_4_eco6
+isb_core-eco6: isb_core-eco5
+	scripts/stage.sh isb_core-eco6 "build/stamps/isb_core-eco5 flow/isb_core/eco_edit.tcl flow/isb_core/htx_trim.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO5_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=htx_trim.tcl \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO5_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO5_OUTPUT)_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
 
-isb_core-final: isb_core-eco5
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco5" \
+isb_core-final: isb_core-eco6
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco6" \
 	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and
