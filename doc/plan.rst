@@ -1012,11 +1012,15 @@ used as data.
 With the symmetric budget the partition's check and the chip's disagree: a
 window centred at the core pins lies early at the chip pins against the rising
 edge and late against the falling one, by about 0.1 ns each at slow. The DDR
-cells therefore set htx_clk's own edges apart (structure 4,
-``flow/isb_core/htx_structure4.tcl``): its rise register takes hclk ahead of
-its leaf buffer through two inverters, about 0.05 ns earlier, and its fall
-register behind two more inverters, about 0.07 ns later. The record of the
-four structures is runs/isb_core-htx-structures.rst.
+cells therefore set htx_clk's own edges apart and size each output's pair for
+the chip pins, in two last ECO rounds on the routed partition: structure 4
+(``flow/isb_core/htx_structure4.tcl``) clocks htx_clk's fall register behind
+two more inverters (0.07 ns later) and its rise register from the branch's
+repeater net through two inverters, and the sizes of
+``flow/isb_core/htx_trim.tcl`` make that rise register an sdfrbpq_1, slow the
+rising output of fourteen data leaf buffers (buf_4) and the fall inverters
+(inv_1), and slow the markers' branches. The record of the four structures
+and the sizes is runs/isb_core-htx-structures.rst.
 
 The pins of htx_data and htx_clk span about 1.9 mm of the east edge and those
 of htx_mark 0.4 mm of the north edge, so neither a cluster of the DDR cells at

@@ -120,3 +120,50 @@ htx_clk's rise register straight from the repeater net moved its edge by about
 0.12 ns and left setup at the chip at -0.036 ns, and a sg13g2_buf_1 behind its
 fall register's inverter moved that edge by about 0.09 ns and left hold at the
 chip at -0.034 ns: each too far, hence the inverter pairs.
+
+Routed: isb_core-eco5 and isb_core-eco6
+---------------------------------------
+
+Structure 4 went into the flow as stage isb_core-eco5 (``eco_htx.tcl``: the
+last round's script with ``htx_structure4.tcl`` hooked in after global routing
+turns incremental; 109 cells new or changed, 240 nets routed again). Its first
+trial stopped in hold repair on an assertion in the timer
+(``RequiredVisitor``), with no hold miss to repair; the round now runs hold
+repair only on a miss and stops if there is one. On the round's own extraction
+(``scripts/htx_whatif.tcl`` on 5_4_eco5) the partition met its per-edge
+window at slow with setup +0.099 ns and hold +0.020 ns, but htx_clk's rising
+edge came about 0.04 ns later than estimated: the pair of inverters ahead of
+its rise register reads 0.069 + 0.038 ns routed, as long as the leaf buffer it
+bypasses, because the first inverter's input sits at the end of the branch's
+long repeater net. Through the new timing views the chip pins read setup
++0.020 ns and hold -0.027 ns at slow: the rising edge's data 0.03 to 0.07 ns
+early, and on the falling edge the markers up to 0.04 ns early and
+htx_data[7] and [9] a little late, each sum still +0.045 ns or more.
+
+Stage isb_core-eco6 (``eco_edit.tcl`` with ``htx_trim.tcl``) resizes 38 cells
+in place, all to smaller cells, chosen from single-cell trials with
+``htx_whatif.tcl`` on eco5's extraction, where a resized cell keeps its wires
+and the estimate holds: htx_clk's rise register as sdfrbpq_1 (its rising edge
+0.018 ns earlier), fourteen data leaf buffers as buf_4 (their rising edge
+0.034 ns later, the falling edge 0.002 ns) with their fall inverters as inv_1
+(0.02 ns later), the markers' leaves as buf_2 and three of their inverters as
+inv_1, and htx_mark[1]'s repeater as buf_8. 37 cells changed and 60 nets were
+routed again.
+
+========================  =======  ===========================  ============================
+database                  corner   isb_core, per edge           chip pins, +/-0.8 ns, timing
+                                   setup / hold (ns)            view setup / hold (ns)
+========================  =======  ===========================  ============================
+eco5, own extraction      slow     +0.099 / +0.020              +0.020 / -0.027
+eco5                      typical  +0.132 / +0.082              +0.086 / +0.058
+eco5                      fast     +0.150 / +0.119              +0.162 / +0.138
+eco6, estimate on eco5    slow     +0.092 / +0.051              +0.017 / +0.016 (estimate)
+eco6, own extraction      slow     +0.088 / +0.050              +0.017 / +0.011
+eco6                      typical  +0.138 / +0.113              +0.092 / +0.087
+eco6                      fast     +0.159 / +0.141              +0.171 / +0.160
+========================  =======  ===========================  ============================
+
+The chip figures are ``htx_whatif.tcl`` at isb_chip on isb_chip-signoff-8's
+layout and extraction (the chip's own layout is unchanged) with the timing
+views that ``make isb_core-views`` wrote from each round. The sign-off runs
+of the ninth pass follow in runs/isb_core-signoff-9.rst.
