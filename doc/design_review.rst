@@ -277,8 +277,12 @@ was carried out.
        group through a scripted, fixed spine, the XOR lightly loaded and
        followed by a strong buffer, 5% OCV over the whole unshared path, and
        a routed trial first.
-     - sign-off output checks of isb_core at three corners, flat timing at
-       the chip pins in both modes (not yet passed)
+     - sign-off output checks of isb_core at three corners
+       (isb_core-signoff-9, against the per-edge budget of
+       flow/isb_core/htx_window.sdc), the chip's own at the chip pins
+       (isb_chip-signoff-9) and flat timing in both modes, all passed; the
+       symmetric +/-0.25 ns at the partition is not met by design
+       (runs/isb_core-htx-structures.rst)
    * - 21
      - With ``regs`` at the north edge, a request that loses at bank 6 must
        reach the S channel register and the port register in one cycle over
@@ -295,7 +299,8 @@ was carried out.
      - serious
      - Every bank and context gate drives one buffer beside it, and that
        buffer a tree of fanout 8 at most.
-     - sign-off clocks and electrical checks (not yet passed)
+     - sign-off clocks and electrical checks (passed since
+       isb_core-signoff-8)
 
 Review of the revised specification
 -----------------------------------

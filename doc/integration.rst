@@ -231,13 +231,13 @@ the tester must not expect them to be quiet.
 
 The four chains shift at the slow and fast corners with delays from sign-off's
 parasitics, against 125,188 timing-check limits without a violation
-(``make scan-sim`` on isb_core-signoff-8). In isb_core shift setup between
+(``make scan-sim`` on isb_core-signoff-9). In isb_core shift setup between
 registers is +1.523 ns at slow and hold +0.071 ns at fast, and spi_miso meets
 a budget that counts the chip's clock and output pads by 0.072 ns
-(isb_core-signoff-8). At the chip pins spi_miso meets the tester's 8 ns by
+(isb_core-signoff-9). At the chip pins spi_miso meets the tester's 8 ns by
 0.076 ns through isb_core's timing model (isb_chip-signoff-8), and flat timing
-in shift passes at both corners (``make flat-timing`` on isb_core-signoff-8
-and isb_chip-signoff-8; see *ISB chip pads and board timing*, section "Scan
+in shift passes at both corners (``make flat-timing`` on isb_core-signoff-9
+and isb_chip-signoff-9; see *ISB chip pads and board timing*, section "Scan
 shift").
 
 Only shift is a timed mode. A capture cycle (scan_en at 0 with test_mode at

@@ -33,9 +33,9 @@ Board timing
 The budgets at the pins are those of *ISB chip interface*, section "Pin
 timing". The figures below come from the project's flat timing (``make
 flat-timing``), which times ``isb_chip`` with the netlist and extracted
-parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-8 and
-isb_core-signoff-8, the eighth pass built from commit 85f2e8c
-(runs/isb_core-signoff-8.rst). The slow corner is 1.08 V and 125 C, the fast
+parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-9 and
+isb_core-signoff-9, the ninth pass, whose last ECO round is that of commit
+c570fda (runs/isb_core-signoff-9.rst). The slow corner is 1.08 V and 125 C, the fast
 one 1.32 V and -40 C, both with 5% OCV. Every output drives 8 pF, and
 the constraints take every clock at a 50% duty cycle.
 
@@ -79,17 +79,17 @@ Functional mode
      - own paths, 18 registers
    * - htx_data, htx_mark, half on the rising htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - 0.179, **-0.052** (miss)
-     - 0.492, 0.140
+     - 0.092, 0.093
+     - 0.477, 0.198
      - own paths
    * - htx_data, htx_mark, half on the falling htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - **-0.032** (miss), 0.104
-     - 0.144, 0.501
+     - 0.099, 0.098
+     - 0.210, 0.486
      - own paths
    * - hevt
      - valid 2 to 12 ns after the rising hclk edge
-     - at least 6.14, at least 0.33
+     - at least 6.05, at least 0.33
      - 7.62, at least 0.10
      - worst hclk paths, hevt's own for setup at fast
    * - bc_data, bc_ctl
@@ -105,29 +105,30 @@ Functional mode
      - at least 8.86, at least 0.10
      - worst spi_sclk paths, inside ``isb_core``
 
-The host transmit window misses its budget at the slow corner (``make
-flat-timing`` on isb_core-signoff-8 and isb_chip-signoff-8), and it is the only
-functional figure that does. On the rising edge htx_mark[1] leaves 0.052 ns
-too early, and on the falling edge htx_data[9] leaves 0.032 ns too late::
+The host transmit window holds at both corners (``make flat-timing`` on
+isb_core-signoff-9 and isb_chip-signoff-9), at slow with 0.092 ns and more on
+each side::
 
-    FAIL htx window rise              data -0.983 to +0.752 ns from htx_clk, setup slack 0.179 (htx_data[7]), hold slack -0.052 (htx_mark[1])
-    FAIL htx window fall              data -0.890 to +1.026 ns from htx_clk, setup slack -0.032 (htx_data[9]), hold slack 0.104 (htx_mark[1])
+    PASS htx window rise              data -0.837 to +0.839 ns from htx_clk, setup slack 0.092 (htx_mark[1]), hold slack 0.093 (htx_mark[2])
+    PASS htx window fall              data -0.896 to +0.895 ns from htx_clk, setup slack 0.099 (htx_mark[0]), hold slack 0.098 (htx_mark[2])
 
-Most of the window goes to the 30 mA pads themselves. Into 8 pF at slow, with
-OCV, the pad of htx_data[9] rises in 4.09 ns while that of htx_clk falls in
-3.54 ns, so the pads alone take 0.55 ns of the 0.8 ns. At fast the same pads
-take 1.80 and 1.30 ns, and the window holds. Note that the data offsets in
+Most of the window goes to the 30 mA pads themselves. Into 8 pF at slow a pad
+rises in 3.88 ns and falls in 3.73 ns, and htx_clk crosses its pad in one
+direction at each edge, so with OCV the pads make data early by up to 0.53 ns
+and late by up to 0.39 ns against the rising edge, and the reverse against
+the falling one. ``isb_core`` therefore launches htx_clk's own edges apart
+from its data's (plan, section DDR windows). Note that the data offsets in
 these lines are taken before the shared part of the hclk tree is credited
-back (0.18 ns for htx_mark[1] on the rising edge, 0.24 ns for htx_data[9] on
-the falling one), so they look wider than the window. The slacks are the
-figures to hold against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-8,
-which sees ``isb_core`` through its timing model, reads the same window at
--0.091 ns setup and -0.102 ns hold.
+back, so they look wider than the window. The slacks are the figures to hold
+against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-9, which sees
+``isb_core`` through its timing model and so credits none of the partition's
+shared clock path, reads the same window at +0.017 ns setup and +0.011 ns
+hold at slow (htx_whatif.tcl on the same views, runs/isb_core-htx-structures.rst).
 
 core_clk meets its period at both corners. At slow its worst path ends at
 u_core/u_buffer.s_port_wdata[2] inside ``isb_core`` with 0.04 ns to spare.
 This is the endpoint of the worst register-to-register setup slack in
-isb_core-signoff-8 (+0.043 ns). The fast corner passes throughout.
+isb_core-signoff-9 (+0.043 ns). The fast corner passes throughout.
 
 The budgets of hevt and lrx count from their clocks at the pins, and those of
 the back channel from bc_clk at its own pin, because bc_clk reaches no
@@ -177,13 +178,14 @@ must be 0, and scan_out is driven low.
    * - scan_in
      - driven 0 to 8 ns after the rising core_clk edge
      - at least 3.59, at least 0.24
-     - at least 8.19, at least 0.07
+     - at least 8.18, at least 0.07
      - worst core_clk paths
    * - scan_out, spi_miso, htx_clk, htx_data, htx_mark
      - valid from 8 ns before the rising core_clk edge until that edge
      - 3.59 (spi_miso), at least 0.24
-     - 8.19 (spi_miso), at least 0.07
-     - worst core_clk paths, spi_miso's own for setup
+     - 8.18 (htx_clk), at least 0.07
+     - worst core_clk paths, spi_miso's own for setup at slow and htx_clk's
+       at fast
    * - bc_data, bc_ctl
      - valid from 16 ns before the rising bc_clk edge at its pin until that
        edge

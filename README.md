@@ -15,32 +15,31 @@ in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 *isb_chip: 88 pads round a square die of 3,681.72 um with the seal ring, the
 core ring and its straps, and `isb_core` in the middle (drawn by `make
 isb_chip-final-picture`; the chip's own layout is the same in
-isb_chip-signoff-8). `isb_core` as routed in the eighth pass is in
-runs/isb_core-signoff-8.png: two columns of four banks with the channels
+isb_chip-signoff-9). `isb_core` as routed in the ninth pass is in
+runs/isb_core-signoff-9.png: two columns of four banks with the channels
 between their pin edges, logic in the west and east columns, and the keep-out
 at the southeast corner.*
 
-The design is **not signed off**: both levels give SIGNOFF OPEN, and the only
-item open at either is the htx window at slow. The latest sign-off is the
-eighth pass (runs/isb_core-signoff-8.rst), the seventh pass's routed database
-(trunk 23782d3, timing ECO in two rounds) with two last ECO rounds of
-flow/isb_core/eco_last.tcl (commits 4754f34 and 85f2e8c; HEAD builds the same
-database). isb_core-signoff-8 passes 28 checks, among them setup between
-registers at every corner (+0.043 ns at slow), hold in both modes, port skew
-(0.460 ns against 0.5 ns), slew, load and fanout, shift-mode outputs on the
-chip's own budget, lock, DRC, LVS, routing, IR, mutants and coverage. It is
-open on the htx window at its pins only (-0.035 ns setup, -0.077 ns hold at
-slow, met at typical and fast). isb_chip-signoff-8 passes 28 checks, DRC with
-the kit's extra rules and density among them, and LVS with `isb_core` inside.
-It is open on the htx window at its pins (-0.091 / -0.102 ns at slow through
-`isb_core`'s timing model) and on levels, which needs `isb_core` to pass. Flat
-timing misses only the htx window, at slow in func (-0.032 / -0.052 ns). Both
-runs were made with `--record`, so runs/signoff.csv holds their figures. The
-release runs were made in the seventh pass (isb_core-signoff-7 and
-isb_chip-release-7); a `--release` run fails on any open item, so release 1.0
-is not declared. The htx window has been tried with three output structures
-(runs/isb_core-htx-structures.rst) and stays in signoff/pending with its
-figure and cause, as does each other open item.
+Both levels are **signed off** by the ninth pass: isb_core-signoff-9 and
+isb_chip-signoff-9 (`--record`) end SIGNOFF PASS (runs/isb_core-signoff-9.rst).
+The database is the eighth pass's (stages to isb_core-eco4, commit 85f2e8c)
+with two last ECO rounds for the htx DDR cells: structure 4 (isb_core-eco5,
+commits 1dce2a0 and 2ec6005) and their sizes (isb_core-eco6, commit c570fda).
+The htx window of the partition is now budgeted edge by edge, as the chip's
+pads leave it (flow/isb_core/htx_window.sdc, commit 0360635): the 30 mA pads
+rise slower than they fall and htx_clk crosses its pad one way at each edge,
+so the partition gets 0.20 ns on one side of each edge and 0.34 ns on the
+other instead of +/-0.25 ns on both (plan, section DDR windows;
+runs/isb_core-htx-structures.rst). isb_core-signoff-9 passes 29 checks, the
+window with +0.088 ns setup and +0.050 ns hold at slow; isb_chip-signoff-9
+passes 30 checks, the window at the chip pins with +0.017 / +0.011 ns at slow
+through the timing model, and levels. Flat timing passes in both modes at
+both corners, the window at slow with +0.092 / +0.093 ns. The release runs are
+isb_core-release-2 and isb_chip-release-2 (runs/release-1.0.rst). The two
+rounds ran before signoff/isb_core.toml named htx_window.sdc, and that file is
+an input of the stage isb_core-eco-parasitics, so `make` at this commit runs
+the ECO rounds again from there (about three and a half hours); that rerun has
+not been made.
 
 The first pass (runs isb_core-route-3, isb_core-signoff-1 and
 isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
