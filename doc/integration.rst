@@ -163,14 +163,14 @@ isb_core is fed around the ring.
      - sg13g2_IOPadVdd
      - west vdd_0, north vdd_0 and vdd_1, south vdd_0
      - 1.08, 1.20, 1.32 V
-     - isb_core 0.169%, 2.02 mV (isb_core-signoff-8), chip 0.475%, 5.7 mV
-       (isb_chip-signoff-8)
+     - isb_core 0.169%, 2.02 mV (isb_core-signoff-9), chip 0.474%, 5.69 mV
+       (isb_chip-signoff-9)
    * - VSS
      - sg13g2_IOPadVss
      - west vss_0, north vss_0 and vss_1, south vss_0
      - 0 V
-     - isb_core 0.518%, 6.21 mV (isb_core-signoff-8), chip 0.365%, 4.38 mV
-       (isb_chip-signoff-8)
+     - isb_core 0.518%, 6.21 mV (isb_core-signoff-9), chip 0.364%, 4.37 mV
+       (isb_chip-signoff-9)
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - west iovdd_0, east iovdd_0 and iovdd_1, north iovdd_0
@@ -186,16 +186,17 @@ The static IR limit of 3% per rail is split between the levels, 2% from
 isb_core's pins to its cells and 1% from the pads to those pins, because the
 two drops add. isb_core's figures above are against its 2% and the chip's
 against its 1%. The chip's check counts ``isb_core`` as one instance drawing
-the 41.50 mW of isb_core-signoff-8, feeds each rail from ideal supplies at its
+the 41.46 mW of isb_core-signoff-9, feeds each rail from ideal supplies at its
 four pad pins on Metal5, and leaves out the pads' own current. Its worst drop
-on both rails lies on ``isb_core`` (isb_chip-signoff-8). ``make ir-levels``
-adds the two levels and passes with 0.644% on VDD and 0.882% on VSS against
-3% (isb_core-signoff-8 with isb_chip-signoff-8).
+on both rails lies on ``isb_core`` (isb_chip-signoff-9). ``make ir-levels``
+adds the two levels and passes with 0.643% on VDD and 0.882% on VSS against
+3% (isb_core-signoff-9 with isb_chip-signoff-9).
 
-isb_core draws 41.50 mW with the workload run's activity, 21.83 mW of it in
-the clock network (isb_core-signoff-8). isb_chip-signoff-8 counts isb_core
-with that figure and reports 90.16 mW for the chip, of which 48.66 mW is in
-the pads. No supply current per pad has been computed.
+isb_core draws 41.46 mW with the workload run's activity (isb_core-signoff-9;
+21.83 mW of the eighth pass's 41.50 mW was in the clock network, and the ninth
+pass's share was not broken down). isb_chip-signoff-9 counts isb_core with
+that figure and reports 90.12 mW for the chip, of which 48.66 mW is in the
+pads. No supply current per pad has been computed.
 
 Test mode and scan
 ------------------
@@ -221,7 +222,7 @@ rst_n, with the synchronizers bypassed and CONTROL ignored. To enter shift:
 
 There are four chains, scan_in[k] to scan_out[k], each of 1,702 registers, and
 scan_out lags scan_in by exactly 1,702 cycles (``make scan-sim`` on
-isb_core-signoff-8). Together they hold all 6,808 scan flops. The chains are
+isb_core-signoff-9). Together they hold all 6,808 scan flops. The chains are
 grouped by clock tree and edge, and a lockup latch joins two groups where a
 chain changes tree or edge. Chains 0 to 2 run on core_clk's rising edge alone
 and have none, while chain 3 runs through seven groups on all four trees and
@@ -235,7 +236,7 @@ parasitics, against 125,188 timing-check limits without a violation
 registers is +1.523 ns at slow and hold +0.071 ns at fast, and spi_miso meets
 a budget that counts the chip's clock and output pads by 0.072 ns
 (isb_core-signoff-9). At the chip pins spi_miso meets the tester's 8 ns by
-0.076 ns through isb_core's timing model (isb_chip-signoff-8), and flat timing
+0.076 ns through isb_core's timing model (isb_chip-signoff-9), and flat timing
 in shift passes at both corners (``make flat-timing`` on isb_core-signoff-9
 and isb_chip-signoff-9; see *ISB chip pads and board timing*, section "Scan
 shift").
@@ -380,9 +381,13 @@ A few points about these views need care:
   htx_clk is timed from hclk on both edges and bc_clk from the rising edge of
   core_clk. scan_out has no function in them, and the chip's func.sdc holds
   ``u_core/scan_out[*]`` at 0 (isb_chip-model-1). Through the model the htx
-  window reads about 60 ps worse in setup and 50 ps worse in hold than flat
-  timing (isb_chip-signoff-8 against ``make flat-timing`` on
-  isb_core-signoff-8 and isb_chip-signoff-8).
+  window reads about 75 ps worse in setup and 80 ps worse in hold than flat
+  timing, since a model credits none of isb_core's shared clock path
+  (isb_chip-signoff-9 against ``make flat-timing`` on isb_core-signoff-9 and
+  isb_chip-signoff-9).
+* isb_core.sdc is func.sdc followed by htx_window.sdc, which restates the htx
+  window edge by edge as the chip's pads leave it; the flow itself reads
+  func.sdc alone, whose symmetric +/-0.25 ns is tighter.
 * Flat timing of the chip needs the chip's and isb_core's SPEF stitched into
   one network per driver, which scripts/stitch_spef.py does for
   ``make flat-timing``.
@@ -390,40 +395,29 @@ A few points about these views need care:
   (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not part of the
   views. isb_core's SDCs need nothing outside them.
 * ``make views`` gathered the eighteen files above on the layouts of
-  isb_core-signoff-8 and isb_chip-signoff-8 (built from commit 85f2e8c,
-  runs/isb_core-signoff-8.rst).
+  isb_core-signoff-9 and isb_chip-signoff-9 (the ninth pass, last ECO round
+  of commit c570fda, runs/isb_core-signoff-9.rst).
 
 Open items
 ----------
 
-These are the items of the sign-off that are still open, as listed in
-signoff/pending. isb_core passes 28 checks and the chip 28, and both runs end
-SIGNOFF OPEN (isb_core-signoff-8, isb_chip-signoff-8). Setup between registers
-is met at every corner, the worst at slow being +0.043 ns from
-``u_buffer.g_channel[1].w_valid`` to ``u_buffer.s_port_wdata[2]``
-(isb_core-signoff-8).
+Both levels end SIGNOFF PASS, isb_core with 29 checks passed and the chip
+with 30 (isb_core-signoff-9, isb_chip-signoff-9), and so do the release runs
+(isb_core-release-2, isb_chip-release-2; runs/release-1.0.rst). Setup between
+registers is met at every corner, the worst at slow being +0.043 ns from
+``u_buffer.g_channel[1].w_valid`` to ``u_buffer.s_port_wdata[2]``. The htx
+window is met at the chip pins with +0.017 ns setup and +0.011 ns hold at
+slow through isb_core's timing model, and +0.092 / +0.093 ns in flat timing.
+What is left:
 
-* The htx window at isb_core's pins misses at slow by 0.035 ns in setup
-  (htx_data[9], falling edge) and 0.077 ns in hold (htx_mark[1]), and is met
-  at typical and fast (isb_core-signoff-8). The best of three output
-  structures reached -0.045 ns at slow by estimate (isb_core-htx-structures).
-* At the chip pins the window misses at slow by 0.091 ns in setup
-  (htx_data[9]) and 0.102 ns in hold (htx_mark[1]) through isb_core's timing
-  model, and is met at typical and fast (isb_chip-signoff-8). Flat timing in
-  functional mode at slow misses it by 0.032 and 0.052 ns and passes
-  everything else, at fast and in shift at both corners (``make flat-timing``
-  on isb_core-signoff-8 and isb_chip-signoff-8).
-* The chip's check of the levels needs isb_core's own run to say PASS, and it
-  says OPEN because of the window (isb_chip-signoff-8). LVS passes with
-  isb_core as a black box on its own passing LVS.
-* The chip's DRC passes with the kit's extra rules and its density deck,
-  taking isb_core as a black box on its own passing DRC (isb_chip-signoff-8).
-  isb_core's DRC ran the main rules only, so the extra rules have not been
-  run over isb_core's content.
 * The placer does not hold the plan's order of units by data flow. Three
   sets of placement regions timed at -10.71, -11.47 and -5.73 ns at
   placement against +0.71 ns without them, so the flow places without
-  regions (isb_core-place-units).
+  regions (isb_core-place-units). This is the one row of signoff/pending.
+* The chip's DRC passes with the kit's extra rules and its density deck,
+  taking isb_core as a black box on its own passing DRC (isb_chip-signoff-9).
+  isb_core's DRC ran the main rules only, so the extra rules have not been
+  run over isb_core's content.
 
 Not measured on the current design: the IR drop of the IO rails, the pads'
 own share of the core rails' drop, supply current per pad,

@@ -1299,9 +1299,10 @@ Verification
 
 The 6-cycle bound is met when the testbench shows it at every bank.
 
-Per-bank timing of isb_core-signoff-8 (the eighth pass, with two timing ECO
-rounds and two last rounds, built from commit 85f2e8c) with isb_chip-signoff-8,
-flat across both levels:
+Per-bank timing of isb_core-signoff-9 (the ninth pass, with two timing ECO
+rounds and four last rounds, the last of commit c570fda) with
+isb_chip-signoff-9, flat across both levels; ``make bank-report`` gave the
+same figures as on the eighth pass:
 routed length of each bank's request nets (address, data, controls from the
 channel registers to the SRAM) and return nets (SRAM data out to the channel),
 worst setup slack at the slow corner and worst hold slack at the fast corner

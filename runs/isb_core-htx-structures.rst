@@ -135,7 +135,10 @@ window at slow with setup +0.099 ns and hold +0.020 ns, but htx_clk's rising
 edge came about 0.04 ns later than estimated: the pair of inverters ahead of
 its rise register reads 0.069 + 0.038 ns routed, as long as the leaf buffer it
 bypasses, because the first inverter's input sits at the end of the branch's
-long repeater net. Through the new timing views the chip pins read setup
+long repeater net. (The header of ``htx_structure4.tcl`` gives the estimate,
+about 0.12 ns earlier and 0.07 ns back; routed, the two cancel. The script is
+an input of the signed-off stage and is left as it ran.) Through the new
+timing views the chip pins read setup
 +0.020 ns and hold -0.027 ns at slow: the rising edge's data 0.03 to 0.07 ns
 early, and on the falling edge the markers up to 0.04 ns early and
 htx_data[7] and [9] a little late, each sum still +0.045 ns or more.

@@ -11,10 +11,14 @@ the one that the chip's pads leave it on each edge
 (flow/isb_core/htx_window.sdc, read by sign-off after func.sdc; commit
 0360635).
 
-The two rounds ran before signoff/isb_core.toml named htx_window.sdc:
-isb_core-eco-parasitics lists that file among its inputs, so ``make`` at a
-later commit runs the ECO rounds again from that stage (about three and a
-half hours on this machine). That rerun has not been made.
+isb_core-eco5 ran before signoff/isb_core.toml named htx_window.sdc, and
+isb_core-eco6 ran with that file set back to its earlier content in the
+working tree for the length of the make run (``make isb_core-views`` and
+``make isb_chip-gds``), then restored. isb_core-eco-parasitics lists the file
+among its inputs, so ``make`` at a later commit runs the ECO rounds again from
+that stage (about three and a half hours on this machine); that stage runs
+only the parasitics check, which the change of the func mode's SDC list does
+not enter, but the rerun has not been made.
 
 From the rounds' logs (forwarded outputs aside)::
 
@@ -67,3 +71,47 @@ Its items, as the run gives them:
 The picture is runs/isb_core-signoff-9.png (``make isb_core-final-picture``):
 the layout is that of the eighth pass but for 25 new and 38 resized cells at
 the east and north edges.
+
+isb_chip-signoff-9
+------------------
+
+``signoff run signoff/isb_chip.toml --record`` (signoff 1.6d), after
+isb_core-signoff-9, on the chip's unchanged layout with the new ``isb_core``
+inside (``make isb_chip-gds``), 52 min::
+
+    PASS  slack        24 of 24 items passed, 103 s
+    PASS  lvs          25 of 25 items passed, 1233 s
+    PASS  mutants      2 of 2 items passed, 1488 s
+    SIGNOFF PASS isb_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+* htx window at the chip pins through isb_core's timing view: output_setup
+  +0.016618 ns (htx_data[12]) and output_hold +0.010685 ns (htx_mark[3]) at
+  slow; +0.092438 / +0.086602 ns at typical; +0.170841 / +0.15972 ns at fast.
+* spi_miso in shift +0.076387 ns at slow.
+* levels: build/signoff/isb_core-signoff-9/report.json says PASS.
+* DRC ran 863 rules with the extra rules and density (2,959 s); LVS compared
+  446 instances and 148 nets; IR VDD 0.4745 %, VSS 0.36425 %; power 90.12 mW,
+  48.66 mW of it in the pads; mutants 29 of 30 and 18 of 20; lines and
+  branches 99.8 %.
+
+Project checks on the two runs
+------------------------------
+
+* ``make flat-timing``: func slow, func fast, shift slow and shift fast PASS.
+  At slow ``PASS htx window rise ... setup slack 0.092 (htx_mark[1]), hold
+  slack 0.093 (htx_mark[2])`` and ``PASS htx window fall ... setup slack 0.099
+  (htx_mark[0]), hold slack 0.098 (htx_mark[2])``.
+* ``make bank-report``: the same eight rows as runs/isb_core-banks.csv.
+* ``make utilization``: ``PASS utilization: 53.00% (target 53 +/- 3%)``,
+  57.47 % placed.
+* ``make ir-levels``: ``drop/VDD: 0.169 % + 0.474 % = 0.643 %``, ``drop/VSS:
+  0.518 % + 0.364 % = 0.882 %``, ``IR drop across levels: PASS``.
+* ``make scan-sim`` on isb_core-signoff-9: ``SCAN PASS timing checks: 125188
+  limits in 43250 monitors, no violation`` at slow and at fast, all four
+  chains.
+* ``make views``: the eighteen files of build/views.
+
+These make targets ran with ``-o isb_core-final`` (scan simulation) and ``-o
+isb_core-views -o isb_chip-gds`` (views) at commits after 0360635, so that
+make did not run the ECO rounds again for the sign-off configuration's
+change (see above); the flow stages themselves had run before it.

@@ -79,3 +79,10 @@ isb_core-eco4-8,85f2e8c,5_4_eco4,0.043,0.00,0.071,,,,eco_last.tcl again without 
 isb_core-signoff-8,85f2e8c,signoff --record,-0.035232,,-0.076794,,0,932115,SIGNOFF OPEN: 28 passed; open slack (htx window only); setup between registers +0.043 ns; port skew 0.460 ns; electrical clean; spi_miso shift +0.072 ns on the chip's budget; figures recorded in runs/signoff.csv
 isb_chip-signoff-8,85f2e8c,signoff --record,-0.091434,,-0.1024,,0,,SIGNOFF OPEN: 28 passed; open slack (htx window only; spi_miso in shift +0.076387 ns) and levels (isb_core OPEN); DRC with extra rules and density passes in 2588 s; LVS with isb_core inside passes; figures recorded in runs/signoff.csv
 isb_core-scan-8,85f2e8c,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-8 (chain 3 from the swapped register); 125188 timing-check limits without violation
+isb_core-eco5,1dce2a0 and 2ec6005,5_4_eco5,0.043,0,0.071,,0,,htx structure 4 as a last round (eco_htx.tcl): 109 cells new or changed; 240 nets routed again; htx window per edge on its own extraction +0.099 / +0.020 ns at slow; chip pins through the new views +0.020 / -0.027 ns
+isb_core-eco6,c570fda,5_4_eco6,0.043,0,0.071,,0,,38 htx cells resized in place (htx_trim.tcl via eco_edit.tcl); 60 nets routed again; htx per edge +0.088 / +0.050 ns at slow on its own extraction; chip pins through the new views +0.017 / +0.011 ns
+isb_core-signoff-9,c570fda (sign-off configuration of 0360635),signoff --record,0.042956,,0.050006,,0,932144,SIGNOFF PASS: 29 passed; htx window per edge +0.087873 / +0.050006 ns at slow; figures recorded in runs/signoff.csv
+isb_chip-signoff-9,c570fda,signoff --record,0.016618,,0.010685,,0,,SIGNOFF PASS: 30 passed; htx window at the chip pins through the timing view; levels on isb_core-signoff-9; DRC with extra rules and density 2959 s; figures recorded in runs/signoff.csv
+isb_core-scan-9,c570fda,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-9; 125188 timing-check limits without violation
+isb_core-release-2,42f2ba3,signoff --release,0.042956,,0.050006,,0,932144,SIGNOFF PASS: 30 passed (release bars)
+isb_chip-release-2,e1f29a0,signoff --release,0.016618,,0.010685,,0,,SIGNOFF PASS: 31 passed (release bars); levels on isb_core-release-2 and isb_core-signoff-9; goals 5 of 5
