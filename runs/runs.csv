@@ -86,3 +86,4 @@ isb_chip-signoff-9,c570fda,signoff --record,0.016618,,0.010685,,0,,SIGNOFF PASS:
 isb_core-scan-9,c570fda,scan-sim,,,,,,,four chains shift at slow and fast with sign-off's delays of isb_core-signoff-9; 125188 timing-check limits without violation
 isb_core-release-2,42f2ba3,signoff --release,0.042956,,0.050006,,0,932144,SIGNOFF PASS: 30 passed (release bars)
 isb_chip-release-2,e1f29a0,signoff --release,0.016618,,0.010685,,0,,SIGNOFF PASS: 31 passed (release bars); levels on isb_core-release-2 and isb_core-signoff-9; goals 5 of 5
+isb_chip-antenna-1,c570fda (GDS of isb_chip-signoff-9),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 2 nets inside isb_core at 200.0 and 201.4 against 200, within the 220 allowed; 29 min 49 s on one thread"

@@ -1,4 +1,4 @@
-# The project's own sign-off scripts: flat timing, the bank table, utilization and IR drop across levels
+# The project's own sign-off scripts: flat timing, the bank table, utilization, IR drop across levels and antennas
 
 CHECKS = build/scripts
 CORE_RESULTS ?= $(CURDIR)/build/isb_core/results/ihp-sg13g2/isb_core/base
@@ -8,8 +8,8 @@ SIGNOFF_CHIP ?= build/signoff/isb_chip
 SIGNOFF_SLOW = slow_1p08V_125C
 SIGNOFF_FAST = fast_1p32V_m40C
 
-.PHONY: flat-timing bank-report utilization ir-levels project-checks
-.PHONY: flat-timing-bad bank-report-bad utilization-bad ir-levels-bad project-checks-bad
+.PHONY: flat-timing bank-report utilization ir-levels antenna-gds project-checks
+.PHONY: flat-timing-bad bank-report-bad utilization-bad ir-levels-bad antenna-gds-bad project-checks-bad
 .PHONY: checks-dev-views checks-dev
 
 # Netlists and parasitics: those of a full signoff run where it left them, since it
@@ -85,11 +85,16 @@ utilization:
 ir-levels:
 	python3 scripts/ir_levels.py $(CORE_REPORT) $(CHIP_REPORT)
 
-project-checks: flat-timing bank-report utilization ir-levels
+# antennas in the chip's GDS, with diodes credited only from the layer that joins them
+ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+antenna-gds:
+	scripts/antenna_strict.sh $(CHIP_RESULTS)/6_final.gds isb_chip $(CHECKS)/antenna
+
+project-checks: flat-timing bank-report utilization ir-levels antenna-gds
 
 # Each check fails on a bad input: an htx window narrowed below the pads' own spread,
-# an isb_core SPEF less one net, a missing SPEF, a missing synthesized database, and
-# IR limits that add up to 3.5%.
+# an isb_core SPEF less one net, a missing SPEF, a missing synthesized database, IR
+# limits that add up to 3.5%, and antenna items past the margin or without a ratio.
 flat-timing-bad: $(CHECKS)/isb_chip_slow.spef
 	mkdir -p $(CHECKS)/flat_timing
 	! $(FLAT) MODE=func CORNER=slow SDC=tests/cases/flat_timing/htx_window.sdc CORE_SDC=flow/isb_core/func.sdc \
@@ -121,7 +126,13 @@ ir-levels-bad:
 	! python3 scripts/ir_levels.py tests/cases/ir_levels/isb_core.json tests/cases/ir_levels/isb_chip.json > $(CHECKS)/ir_levels_bad.log
 	grep '^FAIL split/VDD' $(CHECKS)/ir_levels_bad.log
 
-project-checks-bad: flat-timing-bad bank-report-bad utilization-bad ir-levels-bad
+antenna-gds-bad:
+	mkdir -p $(CHECKS)
+	! python3 scripts/antenna_ratios.py tests/cases/antenna/over_margin.lyrdb $(ANTENNA_RULES) > $(CHECKS)/antenna_bad.log
+	grep '^FAIL Ant.b ratio 230.0 (rule 200, at most 220)' $(CHECKS)/antenna_bad.log
+	grep '^FAIL Ant.h in isb_core' $(CHECKS)/antenna_bad.log
+
+project-checks-bad: flat-timing-bad bank-report-bad utilization-bad ir-levels-bad antenna-gds-bad
 
 # Development inputs until routed databases exist: isb_core after its clock tree and
 # the chip's floorplan, with parasitics estimated from placement at typical layer RC.

@@ -91,7 +91,7 @@ come from the utilization target of 53%: `isb_core` die 2,944.32 x 2,948.40 um
 | clock trees | fanout 8, clock pin slew 150 ps at typical | fanout, clock pin slew (69.8 ps) and port skew (core_clk 0.460 ns against 0.5 ns at slow) met | isb_core-signoff-9 |
 | static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.474% (VDD), 0.364% (VSS); `make ir-levels` passes (0.643%, 0.882%) | isb_core-signoff-9, isb_chip-signoff-9 |
 | DRC | clean | isb_core: passes (590 rules), with decap fill; isb_chip: passes (863 rules with the extra rules and density), isb_core as a black box on its own passing run | isb_core-signoff-9, isb_chip-signoff-9 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes | isb_core-signoff-9, isb_chip-signoff-9 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes; with diodes credited only from the layer that joins them, two nets inside isb_core read 200.0 and 201.4 against 200, within the 10% that `make antenna-gds` allows | isb_core-signoff-9, isb_chip-signoff-9, isb_chip-antenna-1 |
 | scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-9 |
 | per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section, unchanged by the ninth pass | isb_core-signoff-9 and isb_chip-signoff-9 |
 
@@ -249,8 +249,8 @@ final, GDS, views, the chip) and runs `signoff`
 on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
-report, utilization and the IR split, and `project-checks-bad` for their
-failing cases). On the current design, from an empty build folder, synthesis
+report, utilization, the IR split and the antennas of the chip's GDS, and
+`project-checks-bad` for their failing cases). On the current design, from an empty build folder, synthesis
 to global route of `isb_core` took about 15 min (4 threads), detailed route
 with its antenna rounds 24 min (8 threads), the ECO's first round 92 min of
 its 120-minute limit and its second round 60 min (isb_core-signoff-7), the
@@ -268,8 +268,10 @@ Flow stages rerun only when the content of their inputs changes
 
 The project's own scripts measure only what `signoff` does not: flat timing
 across both levels (the tool times the chip through the partition's Liberty),
-the per-bank table, utilization as the specification defines it and the IR
-split between levels. `scripts/region_latency.tcl` reports core_clk's latency
+the per-bank table, utilization as the specification defines it, the IR
+split between levels, and antennas counted with each diode credited only
+from the layer that joins it (`make antenna-gds`, about 30 min on one
+thread), which the kit's deck credits to every layer of the net. `scripts/region_latency.tcl` reports core_clk's latency
 per register region on a database, for judging the clock trees, and
 `scripts/htx_whatif.tcl` reports the htx window pin by pin and edge by edge on
 a sign-off run, with optional edits at `isb_core` (a report, not a check).
