@@ -130,8 +130,12 @@ isb_core-route: isb_core-grt
 # routed database: the final stages run once to give sign-off a database to extract
 # (a stage of its own, kept while the routed database is unchanged). The ECO's result
 # becomes 5_route.odb, which the final stages read again, so each ECO run starts from
-# the routed database before any ECO (5_3_fillcell.odb). The ECO fails after two hours
-# instead of running on (the fourth pass's incremental route ran 83 minutes unfinished).
+# the routed database before any ECO (5_3_fillcell.odb). Each ECO round fails after
+# ECO_LIMIT instead of running on (the fourth pass's incremental route ran 83 minutes
+# unfinished). The limit was two hours, which the first round, 82 min on one machine of
+# this kind, overran on a 2.0 GHz one: its antenna round was still routing at 120 min
+# (runs/rebuild-1.rst).
+ECO_LIMIT = 240m
 ECO_PARASITICS = build/signoff/eco-parasitics
 .PHONY: isb_core-eco-parasitics
 isb_core-eco-parasitics: isb_core-route
@@ -142,7 +146,7 @@ isb_core-eco-parasitics: isb_core-route
 isb_core-eco: isb_core-eco-parasitics
 	scripts/stage.sh isb_core-eco "build/stamps/isb_core-eco-parasitics flow/isb_core/eco.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/5_4_eco.odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	    test -f $(CORE_RESULTS)/5_4_eco.odb; cp $(CORE_RESULTS)/5_4_eco.odb $(CORE_RESULTS)/5_route.odb"
 
@@ -155,7 +159,7 @@ ECO2_OUTPUT = 5_4_eco2
 isb_core-eco2: isb_core-eco
 	scripts/stage.sh isb_core-eco2 "build/stamps/isb_core-eco flow/isb_core/eco.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO2_OUTPUT).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO2_OUTPUT) \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=5_4_eco ECO_OUTPUT=$(ECO2_OUTPUT) \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/5_4_eco_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/5_4_eco_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco.tcl RUN_LOG_NAME_STEM=$(ECO2_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO2_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO2_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -167,7 +171,7 @@ ECO3_OUTPUT = 5_4_eco3
 isb_core-eco3: isb_core-eco2
 	scripts/stage.sh isb_core-eco3 "build/stamps/isb_core-eco2 flow/isb_core/eco_last.tcl flow/isb_core/chain_starts.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO3_OUTPUT).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO2_OUTPUT) ECO_OUTPUT=$(ECO3_OUTPUT) ECO_CHAIN_STARTS=1 \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO2_OUTPUT) ECO_OUTPUT=$(ECO3_OUTPUT) ECO_CHAIN_STARTS=1 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO2_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO2_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO3_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO3_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO3_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -180,7 +184,7 @@ ECO4_OUTPUT = 5_4_eco4
 isb_core-eco4: isb_core-eco3
 	scripts/stage.sh isb_core-eco4 "build/stamps/isb_core-eco3 flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO3_OUTPUT) ECO_OUTPUT=$(ECO4_OUTPUT) ECO_CHAIN_STARTS=0 \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO3_OUTPUT) ECO_OUTPUT=$(ECO4_OUTPUT) ECO_CHAIN_STARTS=0 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO3_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO3_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO4_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO4_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -192,7 +196,7 @@ ECO5_OUTPUT = 5_4_eco5
 isb_core-eco5: isb_core-eco4
 	scripts/stage.sh isb_core-eco5 "build/stamps/isb_core-eco4 flow/isb_core/eco_htx.tcl flow/isb_core/htx_structure4.tcl flow/isb_core/htx_eco.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO4_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO4_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_htx.tcl RUN_LOG_NAME_STEM=$(ECO5_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO5_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -204,7 +208,7 @@ ECO_LAST = 5_4_eco6
 isb_core-eco6: isb_core-eco5
 	scripts/stage.sh isb_core-eco6 "build/stamps/isb_core-eco5 flow/isb_core/eco_edit.tcl flow/isb_core/htx_trim.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 120m $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO5_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=htx_trim.tcl \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO5_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=htx_trim.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO5_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO5_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
