@@ -87,3 +87,5 @@ isb_core-scan-9,c570fda,scan-sim,,,,,,,four chains shift at slow and fast with s
 isb_core-release-2,42f2ba3,signoff --release,0.042956,,0.050006,,0,932144,SIGNOFF PASS: 30 passed (release bars)
 isb_chip-release-2,e1f29a0,signoff --release,0.016618,,0.010685,,0,,SIGNOFF PASS: 31 passed (release bars); levels on isb_core-release-2 and isb_core-signoff-9; goals 5 of 5
 isb_chip-antenna-1,c570fda (GDS of isb_chip-signoff-9),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 2 nets inside isb_core at 200.0 and 201.4 against 200, within the 220 allowed; 29 min 49 s on one thread"
+rebuild-1,19cb4d0,make isb_core-route (empty build folder); make signoff (kept build folder),,,,,,,"stages to detailed route the same from an empty build folder (global route's database differs, its route is the same); ECO rounds, final netlist, GDS and timing views the same as the signed-off build apart from dates; isb_core's sign-off cut off by the machine's shutdown, chip stages and project checks not run"
+rebuild-2,d5af7a0,make signoff (empty build folder),,,,,,,"2.0 GHz machine: databases to detailed route the same as rebuild-1's; isb_core-eco stopped at its 120-min limit (error 124), so make signoff failed there"

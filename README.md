@@ -42,8 +42,11 @@ isb_core-release-2 and isb_chip-release-2 (runs/release-1.0.rst). The first
 htx round ran before signoff/isb_core.toml named htx_window.sdc, and the
 second with that file set back to its earlier content in the working tree
 for the make run. The file is an input of the stage isb_core-eco-parasitics,
-so `make` at this commit runs the ECO rounds again from there (about three
-and a half hours); that rerun has not been made.
+so `make` at the release's commit ran the ECO rounds again from there: every
+round's extraction and database came out the same, and the final netlist,
+GDS and timing views are the same apart from their dates; a fresh clone with
+an empty build folder made the same databases up to detailed routing, on two
+machines (runs/rebuild.rst).
 
 The first pass (runs isb_core-route-3, isb_core-signoff-1 and
 isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
@@ -119,9 +122,14 @@ that catch the mutants surviving at the chip's pins; the hand-off views
 (`make views`).
 
 Open, a row in signoff/pending: unit placement by regions, which this placer
-does not hold. Not done: `make` at this commit runs the ECO rounds again from
-isb_core-eco-parasitics (see above), and a clean-checkout `make signoff` has
-not been run since the seventh pass.
+does not hold. Not done: one `make signoff` in a clean checkout has not run to
+its end since the seventh pass. The ECO rounds at the release's sources were
+made again and came out the same, but the machine was shut down during
+isb_core's sign-off of that rebuild, before the chip's stages and the
+project's checks; a second attempt, from an empty build folder on a slower
+machine, stopped at the first ECO round's two-hour limit, now 240 min, and
+its ECO rounds run again (runs/rebuild.rst). Release 1.0's figures stand on
+the runs named with them.
 
 ### Release 1.0
 
@@ -253,11 +261,13 @@ report, utilization, the IR split and the antennas of the chip's GDS, and
 `project-checks-bad` for their failing cases). On the current design, from an empty build folder, synthesis
 to global route of `isb_core` took about 15 min (4 threads), detailed route
 with its antenna rounds 24 min (8 threads), the ECO's first round 92 min of
-its 120-minute limit and its second round 60 min (isb_core-signoff-7), the
+its then 120-minute limit and its second round 60 min (isb_core-signoff-7), the
 last rounds 21 and 14 min (isb_core-signoff-8) and the htx rounds about 20
 and 35 min, and the sign-off of `isb_core` 40 min and of the chip 52 min, most
 of each in the routing and DRC checks (isb_core-signoff-9,
-isb_chip-signoff-9).
+isb_chip-signoff-9). On a 2.0 GHz machine of the same kind the detailed route
+took 43 min and the ECO's first round ran past 120 min, so each ECO round's
+limit is now 240 min (runs/rebuild.rst).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
