@@ -134,7 +134,7 @@ isb_core-route: isb_core-grt
 # ECO_LIMIT instead of running on (the fourth pass's incremental route ran 83 minutes
 # unfinished). The limit was two hours, which the first round, 82 min on one machine of
 # this kind, overran on a 2.0 GHz one: its antenna round was still routing at 120 min
-# (runs/rebuild-1.rst).
+# (runs/rebuild.rst).
 ECO_LIMIT = 240m
 ECO_PARASITICS = build/signoff/eco-parasitics
 .PHONY: isb_core-eco-parasitics
