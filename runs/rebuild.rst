@@ -169,3 +169,22 @@ unfinished), not to bound a converging one on a slower machine, so commit
 bb80040 raises it to 240 min for every ECO round (ECO_LIMIT in flow/flow.mk).
 The limit is part of each round's command and so of its stamp: every ECO round
 runs again, with the same scripts and inputs.
+
+rebuild-3: the ECO rounds with the 240-minute limit
+---------------------------------------------------
+
+`make signoff` at bb80040 in the same clone and build folder kept the stages
+to isb_core-eco-parasitics by their stamps and began the first ECO round again
+at 22:12. Its repair and the detailed route of the changed nets took about
+85 min, as in rebuild-2, and the route of its first antenna round
+(155 nets) took 45 min (``DRT-0267 cpu time = 05:42:52, elapsed time =
+00:45:11``), leaving 13 nets (``eco: antennas after detailed routing, round
+2: 13 nets``). The route of that second antenna round was at 50% of its first
+iteration at 00:31, 139 min into the round, when the run was stopped so that
+the work could be handed in between runs. No stamp past
+isb_core-eco-parasitics was written; the round runs again from its start. Its
+length on this machine is thus at least 140 min; on the first machine it
+took 82 min.
+
+Not run in rebuild-2 or rebuild-3: ECO rounds 2 to 6, final, views, the chip's
+stages, both sign-off runs, the scan simulation and the project's checks.

@@ -89,3 +89,4 @@ isb_chip-release-2,e1f29a0,signoff --release,0.016618,,0.010685,,0,,SIGNOFF PASS
 isb_chip-antenna-1,c570fda (GDS of isb_chip-signoff-9),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 2 nets inside isb_core at 200.0 and 201.4 against 200, within the 220 allowed; 29 min 49 s on one thread"
 rebuild-1,19cb4d0,make isb_core-route (empty build folder); make signoff (kept build folder),,,,,,,"stages to detailed route the same from an empty build folder (global route's database differs, its route is the same); ECO rounds, final netlist, GDS and timing views the same as the signed-off build apart from dates; isb_core's sign-off cut off by the machine's shutdown, chip stages and project checks not run"
 rebuild-2,d5af7a0,make signoff (empty build folder),,,,,,,"2.0 GHz machine: databases to detailed route the same as rebuild-1's; isb_core-eco stopped at its 120-min limit (error 124), so make signoff failed there"
+rebuild-3,bb80040,make signoff (build folder of rebuild-2 to isb_core-eco-parasitics),,,,,,,"first ECO round with the 240-min limit: repair and route about 85 min, first antenna round's route 45 min, 13 nets left for a second; stopped at 139 min to hand in between runs; no stamp written past isb_core-eco-parasitics"

@@ -127,8 +127,12 @@ its end since the seventh pass. The ECO rounds at the release's sources were
 made again and came out the same, but the machine was shut down during
 isb_core's sign-off of that rebuild, before the chip's stages and the
 project's checks; a second attempt, from an empty build folder on a slower
-machine, stopped at the first ECO round's two-hour limit, now 240 min, and
-its ECO rounds run again (runs/rebuild.rst). Release 1.0's figures stand on
+machine, stopped at the first ECO round's two-hour limit, now 240 min; run
+again with that limit, the round was stopped unfinished at 139 min to hand in
+the work between runs (runs/rebuild.rst). From an empty build folder on that
+machine, `make signoff` would take an estimated ten hours, the first machine's
+stage times scaled by rebuild-2's; the stage stamps let it resume
+on a kept build folder. Release 1.0's figures stand on
 the runs named with them.
 
 ### Release 1.0
