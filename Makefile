@@ -71,6 +71,11 @@ probe-itp-queue:
 probe-sweep-overlap:
 	tests/probe/run_sweep_overlap.sh
 
+# link reset between a failed frame's close and the abort of its open, fails on the RTL
+.PHONY: probe-cut-after-orphan
+probe-cut-after-orphan:
+	tests/probe/run_cut_after_orphan.sh
+
 # line and branch coverage of all runs, at both levels
 cov-core:
 	signoff run signoff/isb_core.toml --only lock,design,bench,coverage --out build/signoff/cov-core
