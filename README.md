@@ -229,8 +229,15 @@ Known weaknesses:
   it is not part of `make test`, and the RTL is unchanged.
 - A frame that fails at its close is counted in FRAME_ERRORS at once, and a
   granted open of it is aborted a cycle or more later. A link reset in those
-  cycles also counts it in CUT_FRAMES. This follows from the RTL and was not
-  simulated.
+  cycles also counts it in CUT_FRAMES, although *ISB chip interface*, Frame
+  checks, counts a dropped frame once. `make probe-cut-after-orphan` runs
+  frame_rx and ring_mgr on a frame that ends four payload words short, with
+  the link reset entering just after a core edge as it does from CONTROL.
+  With the reset two or three cycles after the close, or three cycles after
+  it inside a six-cycle W stall, the frame is counted in both (3 of the 7
+  cases fail on the RTL). One cycle after the close the reset clears the
+  FRAME_ERRORS pulse and only CUT_FRAMES counts. The probe is not part of
+  `make test`.
 - No idle cycle inside a frame on the host bus rests on rates, not on a
   check: host_rd reads a frame's words ahead at up to one per core cycle and
   htx_fifo sends one every 3.5, and htx_fifo starts a frame with what it
@@ -325,6 +332,8 @@ N failed`.
 
 `make probe-sweep-overlap` runs the scheduler unit bench on the listed miss
 of a third boundary inside one sweep, and fails on the RTL.
+`make probe-cut-after-orphan` runs frame_rx and ring_mgr on the listed miss
+of a frame counted in both FRAME_ERRORS and CUT_FRAMES, and fails on the RTL.
 `make probe-itp-queue` runs the chip test itp (ITP pairs and ITPs behind
 requests) on the RTL with the kit's own cell models; the same test is one of
 the twelve runs of `make test`. `make shift-crossings` lists the paths
