@@ -213,9 +213,13 @@ isb_core-eco6: isb_core-eco5
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
 
+# The fillers at the row ends beside the keep-out are cut back by one site first
+# (keepout_fillers.tcl), since their NWell and pSD reach past their outline.
 isb_core-final: isb_core-eco6
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco6" \
-	  bash -c "$(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco6 flow/isb_core/keepout_fillers.tcl" \
+	  bash -c "KEEPOUT_INPUT=$(CORE_RESULTS)/$(ECO_LAST).odb KEEPOUT_OUTPUT=$(CORE_RESULTS)/5_route.odb \
+	    openroad -no_init -no_splash -exit flow/isb_core/keepout_fillers.tcl && \
+	    $(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"
 
 # Hand-off views of the routed block: the abstract with the ports' antenna areas, and
 # a timing view for each corner, each corner in an OpenROAD session of its own. The
