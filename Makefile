@@ -49,10 +49,11 @@ mutant-proofs:
 	tests/cases/mutants/proofs/run.sh
 
 mutant-proofs-bad:
-	out=$$(tests/cases/mutants/proofs/run.sh clk_rst_host_core_bad frame_rx_request_last_bad); status=$$?; \
-	echo "$$out"; [ $$status -ne 0 ] && \
+	out=$$(tests/cases/mutants/proofs/run.sh clk_rst_host_core_bad frame_rx_request_last_bad ring_mgr_released_bad); \
+	status=$$?; echo "$$out"; [ $$status -ne 0 ] && \
 	grep -q '^failed clk_rst_host_core_bad: assertion .* fails at step' <<< "$$out" && \
-	grep -q '^failed frame_rx_request_last_bad: assertion .* fails at step' <<< "$$out"
+	grep -q '^failed frame_rx_request_last_bad: assertion .* fails at step' <<< "$$out" && \
+	grep -q '^failed ring_mgr_released_bad: assertion .* fails at step' <<< "$$out"
 
 # chip testbench at both levels; mutants at the partition, which holds all the RTL but the pads
 bench-core:

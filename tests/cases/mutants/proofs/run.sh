@@ -9,7 +9,7 @@ case $build in
     /*) ;;
     *) build=$PWD/$build ;;
 esac
-names=${*:-clk_rst_host_hclk frame_rx_request_last}
+names=${*:-clk_rst_host_hclk frame_rx_request_last ring_mgr_host_guard}
 failed=0
 
 for name in $names; do
@@ -23,6 +23,10 @@ for name in $names; do
             patch=request_last_no_reset.patch job=frame_rx_request_last task=guarded ;;
         frame_rx_request_last_bad)
             patch=request_last_no_reset.patch job=frame_rx_request_last task=unguarded ;;
+        ring_mgr_host_guard)
+            patch=apply_host_guard_stuck.patch job=ring_mgr_host_guard ;;
+        ring_mgr_released_bad)
+            patch=apply_released_term_stuck.patch job=ring_mgr_host_guard ;;
         *)
             echo "failed $name: no such proof"
             failed=1
@@ -44,6 +48,10 @@ for name in $names; do
     if [ "$job" = frame_rx_request_last ]; then
         sed -i 's/^endmodule/`include "frame_rx_request_last.vh"\n\nendmodule/' "$out/rtl/frame_rx.v"
     fi
+    if [ "$job" = ring_mgr_host_guard ]; then
+        sed -i 's/^endmodule/`include "ring_mgr_host_guard.vh"\n\nendmodule/' "$out/rtl/ring_mgr.v"
+        sed -i 's/^endmodule/`include "ring_context_gate.vh"\n\nendmodule/' "$out/rtl/ring_context.v"
+    fi
 
     # sby resolves the [files] entries from the repository root
     MUTANT_RTL=$out/rtl sby -f -j 2 -d "$out/sby" "$here/$job.sby" $task > "$out/sby.log" 2>&1
@@ -55,7 +63,9 @@ for name in $names; do
             echo "proved $name (${seconds} s)"
             ;;
         FAIL)
-            where=$(sed -n 's/.*failed assertion .* at \([^ ]*\) step \([0-9]*\).*/assertion at \1 fails at step \2/p' "$out/sby.log" | head -n 1)
+            # the miter's own assertion has no source location
+            where=$(sed -n -e 's/.*failed assertion .* at  step \([0-9]*\).*/assertion on the miter outputs fails at step \1/p' \
+                -e 's/.*failed assertion .* at \([^ ][^ ]*\) step \([0-9]*\).*/assertion at \1 fails at step \2/p' "$out/sby.log" | head -n 1)
             echo "failed $name: ${where:-FAIL} (${seconds} s)"
             failed=1
             ;;
