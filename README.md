@@ -212,14 +212,22 @@ Known weaknesses:
   runs the chip testbench only, so its figures do not change.
 - At NUM_EP 8 sign-off's mutant draw left two more survivors (local
   `make test` at 4fe302d). At `isb_core`, `!host_here` stuck at 1 in the
-  apply term of ring_mgr's context 7: the test reconfig now moves every
-  context while the host sends one of its frames and still passes on it,
-  because RELEASED is never 0 while the host holds a frame of that context,
-  so the RELEASED term holds the write back first. A probe over all twelve
-  chip tests saw no such cycle; this is not proved. At `isb_chip`,
-  `sweep_queued && boundary` stuck at 0 at a sweep's end in scheduler.v: the
-  chip bench sends no ITP that reaches that cycle, and the scheduler unit
-  bench now does and catches it (`make mutant-tests`).
+  apply term of ring_mgr's context 7: the test reconfig moves every context
+  while the host sends one of its frames and still passes on it. RELEASED is
+  never 0 while the host holds a frame of that context, so the RELEASED term
+  holds the write back first. `make mutant-proofs` at be14ce5 proves this
+  with SymbiYosys: a miter of ring_mgr against the mutant over every output
+  and register passes k-induction, with the invariant that RELEASED equals
+  the released frames not yet started plus the frame held. The proof assumes
+  what the scheduler and host_rd do (a release only for an enabled context,
+  frames started only when granted and one at a time, at most 135 owed), and
+  the kit clock gate is a pass-through in it. At ring_mgr's own ports the
+  first two matter, because a release in the cycle that applies a setting is
+  lost and a frame started without a grant leaves RELEASED at 0. `make
+  mutant-proofs-bad` must fail with the RELEASED term stuck at 1 for context 7
+  instead. At `isb_chip`, `sweep_queued && boundary` stuck at 0 at a sweep's
+  end in scheduler.v: the chip bench sends no ITP that reaches that cycle, and
+  the scheduler unit bench now does and catches it (`make mutant-tests`).
 - A third bus-interval boundary inside one scheduler sweep, while another
   waits in the queue slot, overwrites the waiting count, and that count's
   jitter checks are lost. One ITP with a forward count correction near the
