@@ -1,9 +1,9 @@
 # Row ends beside the process-monitor keep-out
 #
 # The rows end at the keep-out's west edge, and a cell's NWell and pSD reach up to
-# 0.24 um past its outline, so fillers that end within one site of the edge put both
-# layers into the keep-out. Those fillers are replaced by one-site fillers that stop a
-# site short, and any other cell found there stops the run.
+# 0.24 um past its outline, so fill and decap cells that end within one site of the
+# edge put both layers into the keep-out. Each is replaced by one-site fillers that stop
+# a site short, and any other cell found there stops the run.
 read_db $::env(KEEPOUT_INPUT)
 
 set block [ord::get_db_block]
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     if {[$box xMax] <= $limit || [$box xMin] >= $keepout_left} continue
     if {[$box yMax] <= $keepout_bottom || [$box yMin] >= $keepout_top} continue
     set master [$inst getMaster]
-    if {![string match sg13g2_fill_* [$master getName]]} {
+    if {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
         error "keepout_fillers: [$inst getName] ([$master getName]) ends within one site of the keep-out"
     }
 
@@ -56,10 +56,10 @@ foreach inst [$block getInsts] {
         set x [expr {$x + $site_width}]
     }
 }
-puts [format "keepout_fillers: %d fillers within %.2f um of the keep-out replaced by %d one-site fillers" \
+puts [format "keepout_fillers: %d fill and decap cells within %.2f um of the keep-out replaced by %d one-site fillers" \
     $removed [expr {double($site_width) / $dbu}] $added]
 if {$removed == 0} {
-    error "keepout_fillers: no filler found at the keep-out's edge, so the rows or the keep-out moved"
+    error "keepout_fillers: no fill or decap cell found at the keep-out's edge, so the rows or the keep-out moved"
 }
 
 write_db $::env(KEEPOUT_OUTPUT)
