@@ -293,12 +293,17 @@ any layer and from any cell, and ``make keepout-fill`` runs the fill on a
 synthetic chip with isb_core's outline, place and abstract. On that synthetic
 chip the fill leaves the square empty, where the chip_gds.py of release 1.0
 (unchanged up to cf24942) put 17,748 squares into it on Metal1 to TopMetal2.
-The real chip's GDS has not been made with this fill, so release 1.0's GDS is
-expected to hold metal fill in the square (the GDS itself was not read).
-Leaving the square empty costs the synthetic chip 0.062 mm2 of Metal2 fill,
-about 0.46 points of the die's Metal2 density, which stood 0.89 points above
-its 35% minimum in isb_chip-drc-7, and up to about 9.7 points in an
-800 x 800 um window over the square.
+Release 1.0's GDS is expected to hold metal fill in the square (that GDS
+itself was not read).
+
+isb_core's rows end at the square's west edge, and a cell's NWell and pSD
+reach 0.24 um past its outline. isb_core-final therefore replaces the fill and
+decap cells that end within one site of the edge by one-site fillers that stop
+a site short (flow/isb_core/keepout_fillers.tcl). Without that step the
+tenth pass's routed block put NWell and pSD of 80 row-end fillers into the
+square, and ``make keepout-gds`` failed on the chip's GDS with 478 shapes. With
+it, the check passes on both GDS files (isb_chip-trial-10). In that trial the
+chip's global Metal2 density stood 0.81 points above its 35% minimum.
 
 Hand-off views
 --------------
@@ -435,9 +440,12 @@ Release 1.0 leaves these open:
   taking isb_core as a black box on its own passing DRC (isb_chip-signoff-9).
   isb_core's DRC ran the main rules only, so the extra rules have not been
   run over isb_core's content.
-* The chip's GDS has not been made since its fill leaves the process-monitor
-  keep-out empty. ``make keepout-gds`` and the density deck (global Metal2
-  density and the windows over the square) are still to be run on it.
+* The chip's GDS with the keep-out left empty has been made and checked only
+  in a trial on the tenth pass's routed block before its ECO rounds
+  (isb_chip-trial-10): ``make keepout-gds`` passes there, and the density
+  deck's global figures pass. Its three AFil.g2 windows inside isb_core failed
+  as they did before isb_core's fill carried decap cells, so the final
+  chip's density run is still to come.
 
 Not measured on the current design: the IR drop of the IO rails, the pads'
 own share of the core rails' drop, supply current per pad and timing of a

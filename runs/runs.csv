@@ -99,3 +99,4 @@ isb_core-grt-10-ep6,3bc1f96 with NUM_EP = 6 (scratch clone),5_1_grt,-1.780,-166.
 isb_core-grt-10f,c488828 (taken back in d4e3ed0),5_1_grt,-7.330,-1628.51,-1.443,0,,,"71 configuration registers moved from the channels into the logic columns after global placement; overflow 2499 after 5 iterations, cleared after 43; south mouth demand before rerouting 271995 um (regs 63876); not kept"
 isb_core-grt-10g,bad3619,5_1_grt,-2.250,-205.25,-0.273,0,,4872395,"Metal3 keeps 25% and Metal5 10%: overflow 185 after 5 iterations, cleared after 23 without detours; core_clk worst u_host_rd.read_offset[4]"
 isb_core-route-10,bad3619,5_3_fillcell,-2.276,-119.53,,,0,,"slow setup with sign-off's extraction before any ECO round (own STA, func.sdc); detailed route of 10g: 0 violations after 6 iterations (15 min 34 s on 8 threads), antenna rounds 81 and 5 nets, 0 antenna violations; stage 29.6 min"
+isb_chip-trial-10,bad3619 (isb_core before any ECO round) and e183022,signoff --only lock design grid routing drc lvs,,,,,,,"chip stages on the routed tenth pass in a separate build folder; make keepout-gds failed with 478 NWell and pSD shapes of isb_core row-end fillers in the square, passes after keepout_fillers.tcl; density deck: global figures pass (Metal2 35.81%), AFil.g2 3 windows inside isb_core at 23.98 to 24.37% without decap fill; LVS stops on isb_core without its own sign-off"
