@@ -59,7 +59,10 @@ above its minimum, against 0.89 in isb_chip-drc-7 with the square filled.
 Other results
 -------------
 
-The first checks of the same run passed (lock, design, grid, routing). LVS
+The kit's extra-rule decks of the same run had not finished after 2 h 45 min,
+and were stopped, with no report, when they and the second ECO round's
+successor held 33 GB of swap between them. The other checks of the run passed
+(lock, design, grid, routing). LVS
 stopped with ``error inside/isb_core: nothing shows that this macro is clean``,
 since isb_core had no sign-off run of its own. A first full run, stopped in
 its bench compilation, had reported before it at slow in func the htx window
