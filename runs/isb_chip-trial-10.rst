@@ -60,8 +60,8 @@ Other results
 -------------
 
 The kit's extra-rule decks of the same run had not finished after 2 h 45 min,
-and were stopped, with no report, when they and the second ECO round's
-successor held 33 GB of swap between them. The other checks of the run passed
+and were stopped without a report when, beside the third ECO round, the
+machine held 33 GB in swap. The other checks of the run passed
 (lock, design, grid, routing). LVS
 stopped with ``error inside/isb_core: nothing shows that this macro is clean``,
 since isb_core had no sign-off run of its own. A first full run, stopped in
