@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco5 isb_core-eco6 isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco-setup isb_core-eco5 isb_core-eco6 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -189,15 +189,28 @@ isb_core-eco4: isb_core-eco3
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO4_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO4_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
 
+# Setup misses that the timing rounds leave, repaired by cell sizes alone on the previous
+# round's extraction (setup_sizes.tcl), made by the last round's script (eco_edit.tcl).
+# At NUM_EP 8 the second timing round left an SRAM read net routed long and a few
+# host_rd paths, 13 endpoints within 0.31 ns (runs/isb_core-eco-10.rst).
+ECO_SETUP_OUTPUT = 5_4_eco_setup
+isb_core-eco-setup: isb_core-eco4
+	scripts/stage.sh isb_core-eco-setup "build/stamps/isb_core-eco4 flow/isb_core/eco_edit.tcl flow/isb_core/setup_sizes.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb; \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO_SETUP_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=setup_sizes.tcl \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO4_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO4_OUTPUT)_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_SETUP_OUTPUT); \
+	    test -f $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
+
 # The htx DDR cells' structure 4 (htx_structure4.tcl), made by the last round's script
 # (eco_htx.tcl) on the previous round's own extraction. The window is judged against
 # htx_window.sdc (runs/isb_core-htx-structures.rst).
 ECO5_OUTPUT = 5_4_eco5
-isb_core-eco5: isb_core-eco4
-	scripts/stage.sh isb_core-eco5 "build/stamps/isb_core-eco4 flow/isb_core/eco_htx.tcl flow/isb_core/htx_structure4.tcl flow/isb_core/htx_eco.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
+isb_core-eco5: isb_core-eco-setup
+	scripts/stage.sh isb_core-eco5 "build/stamps/isb_core-eco-setup flow/isb_core/eco_htx.tcl flow/isb_core/htx_structure4.tcl flow/isb_core/htx_eco.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
-	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO4_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO4_OUTPUT)_fast.spef run \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO_SETUP_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO_SETUP_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO_SETUP_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_htx.tcl RUN_LOG_NAME_STEM=$(ECO5_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO5_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
 
