@@ -100,3 +100,7 @@ isb_core-grt-10f,c488828 (taken back in d4e3ed0),5_1_grt,-7.330,-1628.51,-1.443,
 isb_core-grt-10g,bad3619,5_1_grt,-2.250,-205.25,-0.273,0,,4872395,"Metal3 keeps 25% and Metal5 10%: overflow 185 after 5 iterations, cleared after 23 without detours; core_clk worst u_host_rd.read_offset[4]"
 isb_core-route-10,bad3619,5_3_fillcell,-2.276,-119.53,,,0,,"slow setup with sign-off's extraction before any ECO round (own STA, func.sdc); detailed route of 10g: 0 violations after 6 iterations (15 min 34 s on 8 threads), antenna rounds 81 and 5 nets, 0 antenna violations; stage 29.6 min"
 isb_chip-trial-10,bad3619 (isb_core before any ECO round) and e183022,signoff --only lock design grid routing drc lvs,,,,,,,"chip stages on the routed tenth pass in a separate build folder; make keepout-gds failed with 478 NWell and pSD shapes of isb_core row-end fillers in the square, passes after keepout_fillers.tcl; density deck: global figures pass (Metal2 35.81%), AFil.g2 3 windows inside isb_core at 23.98 to 24.37% without decap fill; LVS stops on isb_core without its own sign-off"
+isb_core-eco-10,bad3619,5_4_eco,-4.237,-864.17,0.140,,,,"first ECO round of the tenth pass in 91 min: estimated +0.317 ns, routed -4.237 ns (414 endpoints) through repeater nets of 0.81 to 0.95 pF; 274 of 375 new buffers moved off the banks by up to 805 um; 7598 nets routed again; antenna rounds 123 and 11 nets"
+isb_core-eco2-10,bad3619,5_4_eco2,-0.528,-1.59,0.147,,,,"second round in 98 min: estimated +0.238 ns; 2558 nets routed again; left an SRAM read net of bank 3 in channel 1 routed long (2.77 kOhm, 0.65 pF) and host_rd paths; 64 slew misses"
+isb_core-eco3-10,bad3619,5_4_eco3,-0.310,-0.90,0.156,,,,"last-round script in 42 min: chain 3's start, 81 buffers on long nets, 3 SRAM inputs; no slew or capacitance miss; 13 setup endpoints"
+isb_core-eco4-10,bad3619,5_4_eco4,-0.310,-0.90,0.156,,,,"last-round script again in 32 min: 2 nets routed again; 13 setup endpoints left for isb_core-eco-setup"
