@@ -115,6 +115,9 @@ Six cells resized take the 13 endpoints to +0.057 ns. Each resized cell's nets
 are routed again, so the long A_DOUT[5] net gets a new route, whose length the
 round's own extraction shows.
 
+runs/isb_core-eco4-10.png is the layout after the fourth round (flow/picture.py
+on its database written as DEF).
+
 isb_core-eco4 was run by make until its openroad session; the make and stage
 script above it were stopped while it routed, to take the new round into the
 chain. The session finished and its database was copied as the stage does,
