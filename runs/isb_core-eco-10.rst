@@ -35,6 +35,11 @@ sign-off's extraction (first round) or the previous round's own extraction.
      - the third round's result
      - -0.310 ns, TNS -0.90 ns, 13 setup endpoints, hold +0.156 ns, no slew or capacitance miss
      - 1 SRAM input buffered at the pin, 2 nets routed again
+   * - isb_core-eco-setup (setup_sizes.tcl via eco_edit.tcl)
+     - 24 min
+     - the fourth round's result
+     - +0.082 ns, no setup or hold miss, hold +0.155 ns (fast +0.070 ns), no slew or capacitance miss
+     - 6 cells resized, 11 nets routed again, no antenna net
 
 First round
 -----------
@@ -112,8 +117,21 @@ round::
     worst slack min 0.07
 
 Six cells resized take the 13 endpoints to +0.057 ns. Each resized cell's nets
-are routed again, so the long A_DOUT[5] net gets a new route, whose length the
-round's own extraction shows.
+are routed again, so the long A_DOUT[5] net got a new route. Run after the
+fourth round, the round came out better than its estimate::
+
+    setup_sizes: 13 setup endpoints violated before sizing
+    setup_sizes: 0 setup endpoints violated after sizing
+    eco: 6 cells new or changed
+    eco: 11 nets to route again
+    eco: antennas after detailed routing, round 1: 0 nets
+    after the last ECO, forwarded outputs aside, slow corner: setup WNS 0.082 ns, TNS 0.00 ns, hold WNS 0.155 ns
+    after the last ECO, forwarded outputs aside, fast corner: setup WNS 5.011 ns, TNS 0.00 ns, hold WNS 0.070 ns
+    after the last ECO, forwarded outputs aside: 0 setup and 0 hold endpoints violated, 0 slew and 0 capacitance violations
+
+The worst core_clk endpoint is now the scheduler's ``jitter_set[0]``
+(+0.08 ns). The forwarded outputs (htx_data, htx_mark, bc) are left to the
+htx rounds and to sign-off, which time them with one corner loaded.
 
 runs/isb_core-eco4-10.png is the layout after the fourth round (flow/picture.py
 on its database written as DEF).

@@ -104,3 +104,4 @@ isb_core-eco-10,bad3619,5_4_eco,-4.237,-864.17,0.140,,,,"first ECO round of the 
 isb_core-eco2-10,bad3619,5_4_eco2,-0.528,-1.59,0.147,,,,"second round in 98 min: estimated +0.238 ns; 2558 nets routed again; left an SRAM read net of bank 3 in channel 1 routed long (2.77 kOhm, 0.65 pF) and host_rd paths; 64 slew misses"
 isb_core-eco3-10,bad3619,5_4_eco3,-0.310,-0.90,0.156,,,,"last-round script in 42 min: chain 3's start, 81 buffers on long nets, 3 SRAM inputs; no slew or capacitance miss; 13 setup endpoints"
 isb_core-eco4-10,bad3619,5_4_eco4,-0.310,-0.90,0.156,,,,"last-round script again in 32 min: 2 nets routed again; 13 setup endpoints left for isb_core-eco-setup"
+isb_core-eco-setup-10,6bef64b,5_4_eco_setup,0.082,0.00,0.155,,0,,"cell sizes alone on the fourth round's extraction (setup_sizes.tcl): 6 cells resized, 11 nets routed again in 24 min; no setup, hold, slew or capacitance miss, forwarded outputs aside"

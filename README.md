@@ -24,11 +24,12 @@ at the southeast corner.*
 six endpoint contexts (NUM_EP 6). The RTL at the head of the repository builds
 `isb_core` with NUM_EP 8, the eight contexts that the requirements plan, and
 a link receiver that takes runs of failing frames at the full link rate. Its
-layout, the tenth pass, is routed in detail and through four ECO rounds, and
-is **not signed off**: 13 setup endpoints miss by up to 0.310 ns, and its htx
-rounds, final stages, chip and sign-off have not run
-(runs/isb_core-grt-10.rst, runs/isb_core-eco-10.rst; the routed partition
-after the fourth round is runs/isb_core-eco4-10.png). The figures in the table below are release 1.0's,
+layout, the tenth pass, is routed in detail and through five ECO rounds, with
+no setup, hold, slew or capacitance miss by the rounds' own extraction
+(forwarded outputs aside), and is **not signed off**: its htx rounds, final
+stages, chip and sign-off have not run (runs/isb_core-grt-10.rst,
+runs/isb_core-eco-10.rst; the routed partition after the fourth round is
+runs/isb_core-eco4-10.png). The figures in the table below are release 1.0's,
 except where a row names the tenth pass or the RTL at the head.
 
 In release 1.0 both levels are signed off by the ninth pass:
@@ -109,7 +110,7 @@ at 53.46% (`make utilization` on the tenth pass's tree stage).
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
 | cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties) at NUM_EP 6; 34,795 logic cells at NUM_EP 8 | isb_core-signoff-9, `make utilization` on it; tenth pass's tree stage (4fe302d) |
 | core utilization | 53% | 53.00% synthesized (`make utilization`), 57.47% placed after the ECO; tenth pass 53.46% synthesized, 57.58% placed after the tree | isb_core-signoff-9; tenth pass's tree stage (4fe302d) |
-| eight endpoint contexts in the frozen outline | NUM_EP 8 laid out and signed off | **not met yet**: routed in detail with no violation; slow setup -2.276 ns and TNS -119.53 ns on sign-off's extraction before any ECO round (core_clk -2.25 ns at global route, -1.78 ns at NUM_EP 6); -0.310 ns and TNS -0.90 ns (13 endpoints), hold +0.156 ns, no slew or capacitance miss after four ECO rounds on their own extraction; htx rounds and sign-off not run | isb_core-grt-10g and isb_core-route-10 (bad3619); isb_core-grt-10-ep6; isb_core-eco4-10 (bad3619 with the ninth pass's ECO scripts) |
+| eight endpoint contexts in the frozen outline | NUM_EP 8 laid out and signed off | **not met yet**: routed in detail with no violation; slow setup -2.276 ns and TNS -119.53 ns on sign-off's extraction before any ECO round (core_clk -2.25 ns at global route, -1.78 ns at NUM_EP 6); -0.310 ns and TNS -0.90 ns (13 endpoints) after four ECO rounds, and +0.082 ns, hold +0.155 ns, no slew or capacitance miss after the sizing round, on the rounds' own extraction with forwarded outputs aside; htx rounds and sign-off not run | isb_core-grt-10g and isb_core-route-10 (bad3619); isb_core-grt-10-ep6; isb_core-eco4-10 (bad3619 with the ninth pass's ECO scripts); isb_core-eco-setup-10 (6bef64b) |
 | line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches; 99.4% and 99.4% at NUM_EP 8 on the RTL | isb_core-signoff-9, isb_chip-signoff-9 (c570fda); local `make test` at 3bc1f96 |
 | mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%); the chip's three survivors are caught by unit testbenches (`make mutant-tests`); at NUM_EP 8 on the RTL 93.3% and 100% / 96.7% and 85% (survivors listed under Known weaknesses) | isb_core-signoff-9, isb_chip-signoff-9; `make mutant-tests` at dde7ec5; local `make test` at 3bc1f96 |
 | setup, func, slow, sign-off parasitics | no violation | met between registers, +0.043 ns at slow; shift met, spi_miso +0.072 ns on the chip's budget and +0.076 ns at the chip's pins; typical and fast met | isb_core-signoff-9 (c570fda), isb_chip-signoff-9 |
@@ -165,10 +166,11 @@ up to 805 um, were routed round them. After the second (-0.528 ns) and the
 two last-round scripts, 13 setup endpoints remain within 0.310 ns, with no slew
 or capacitance miss and hold at +0.156 ns. They are an SRAM read net routed
 long and a few host_rd paths. A new round of cell sizes alone
-(isb_core-eco-setup, flow/isb_core/setup_sizes.tcl) follows the fourth. By
-estimate on the third round's extraction it takes them to +0.057 ns, and its
-routed result is not yet recorded. The htx rounds, final stages, chip and
-sign-off of the tenth pass have not run.
+(isb_core-eco-setup, flow/isb_core/setup_sizes.tcl) follows the fourth. It
+resized six cells and routed 11 nets again, and left no setup, hold, slew or
+capacitance miss: +0.082 ns at slow, hold +0.155 ns at slow and +0.070 ns at
+fast. The htx rounds, final stages, chip and sign-off of the tenth pass have
+not run.
 A trial of the chip on the routed block before its ECO rounds
 (runs/isb_chip-trial-10.rst) found the NWell and pSD of isb_core's row-end
 fillers up to 0.24 um inside the keep-out. isb_core-final now cuts those rows
