@@ -40,6 +40,11 @@ sign-off's extraction (first round) or the previous round's own extraction.
      - the fourth round's result
      - +0.082 ns, no setup or hold miss, hold +0.155 ns (fast +0.070 ns), no slew or capacitance miss
      - 6 cells resized, 11 nets routed again, no antenna net
+   * - isb_core-eco5 (eco_htx.tcl, htx structure 4)
+     - 49 min
+     - the sizing round's result
+     - +0.047 ns, no setup or hold miss, hold +0.155 ns (fast +0.070 ns), no slew or capacitance miss
+     - 109 cells new or changed, 243 nets routed again, antenna rounds of 4 and 0 nets
 
 First round
 -----------
@@ -131,7 +136,10 @@ fourth round, the round came out better than its estimate::
 
 The worst core_clk endpoint is now the scheduler's ``jitter_set[0]``
 (+0.08 ns). The forwarded outputs (htx_data, htx_mark, bc) are left to the
-htx rounds and to sign-off, which time them with one corner loaded.
+htx rounds and to sign-off, which time them with one corner loaded. The htx
+window of isb_core-eco5 has not been measured yet, neither against
+htx_window.sdc nor at the chip pins through new views, so htx_trim.tcl's sizes
+(tuned on the ninth pass) are not yet judged for the tenth.
 
 runs/isb_core-eco4-10.png is the layout after the fourth round (flow/picture.py
 on its database written as DEF).

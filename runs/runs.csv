@@ -105,3 +105,4 @@ isb_core-eco2-10,bad3619,5_4_eco2,-0.528,-1.59,0.147,,,,"second round in 98 min:
 isb_core-eco3-10,bad3619,5_4_eco3,-0.310,-0.90,0.156,,,,"last-round script in 42 min: chain 3's start, 81 buffers on long nets, 3 SRAM inputs; no slew or capacitance miss; 13 setup endpoints"
 isb_core-eco4-10,bad3619,5_4_eco4,-0.310,-0.90,0.156,,,,"last-round script again in 32 min: 2 nets routed again; 13 setup endpoints left for isb_core-eco-setup"
 isb_core-eco-setup-10,6bef64b,5_4_eco_setup,0.082,0.00,0.155,,0,,"cell sizes alone on the fourth round's extraction (setup_sizes.tcl): 6 cells resized, 11 nets routed again in 24 min; no setup, hold, slew or capacitance miss, forwarded outputs aside"
+isb_core-eco5-10,af6b569,5_4_eco5,0.047,0.00,0.155,,,,"htx structure 4 (eco_htx.tcl) on the sizing round in 49 min: 109 cells new or changed, 243 nets routed again, antenna rounds 4 and 0; no setup, hold, slew or capacitance miss, forwarded outputs aside; htx window not yet measured"

@@ -24,10 +24,10 @@ at the southeast corner.*
 six endpoint contexts (NUM_EP 6). The RTL at the head of the repository builds
 `isb_core` with NUM_EP 8, the eight contexts that the requirements plan, and
 a link receiver that takes runs of failing frames at the full link rate. Its
-layout, the tenth pass, is routed in detail and through five ECO rounds, with
+layout, the tenth pass, is routed in detail and through six ECO rounds, with
 no setup, hold, slew or capacitance miss by the rounds' own extraction
-(forwarded outputs aside), and is **not signed off**: its htx rounds, final
-stages, chip and sign-off have not run (runs/isb_core-grt-10.rst,
+(forwarded outputs aside), and is **not signed off**: its last htx round,
+final stages, chip and sign-off have not run (runs/isb_core-grt-10.rst,
 runs/isb_core-eco-10.rst; the routed partition after the fourth round is
 runs/isb_core-eco4-10.png). The figures in the table below are release 1.0's,
 except where a row names the tenth pass or the RTL at the head.
@@ -169,8 +169,9 @@ long and a few host_rd paths. A new round of cell sizes alone
 (isb_core-eco-setup, flow/isb_core/setup_sizes.tcl) follows the fourth. It
 resized six cells and routed 11 nets again, and left no setup, hold, slew or
 capacitance miss: +0.082 ns at slow, hold +0.155 ns at slow and +0.070 ns at
-fast. The htx rounds, final stages, chip and sign-off of the tenth pass have
-not run.
+fast. The htx round of structure 4 followed (isb_core-eco5-10, +0.047 ns, no
+miss); the htx window of the result is not yet measured. The last htx round,
+final stages, chip and sign-off of the tenth pass have not run.
 A trial of the chip on the routed block before its ECO rounds
 (runs/isb_chip-trial-10.rst) found the NWell and pSD of isb_core's row-end
 fillers up to 0.24 um inside the keep-out. isb_core-final now cuts those rows
