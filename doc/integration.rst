@@ -19,7 +19,7 @@ isb_core-signoff-9 ends SIGNOFF PASS with 29 checks passed and
 isb_chip-signoff-9 with 30, and so do the release runs isb_core-release-2 and
 isb_chip-release-2 (runs/release-1.0.rst). The RTL at the head of the
 repository has changed since (``isb_core`` is built with NUM_EP 8 instead of
-6). Its layout, the tenth pass, is routed and through five ECO rounds but
+6). Its layout, the tenth pass, is routed and through six ECO rounds but
 not signed off (isb_core-eco-10). Every layout figure below is
 release 1.0's and names the run it comes from, and the run records are kept
 under runs/ by the same names. What release 1.0 leaves open is listed under
