@@ -170,3 +170,36 @@ The chip figures are ``htx_whatif.tcl`` at isb_chip on isb_chip-signoff-8's
 layout and extraction (the chip's own layout is unchanged) with the timing
 views that ``make isb_core-views`` wrote from each round. The sign-off runs
 of the ninth pass follow in runs/isb_core-signoff-9.rst.
+
+Tenth pass: isb_core-eco5 and the sizes of isb_core-eco6
+---------------------------------------------------------
+
+The tenth pass (NUM_EP 8) placed and routed the block anew, so the sizes that
+the ninth pass chose for the last round were checked again on the tenth
+pass's isb_core-eco5 (structure 4, 5_4_eco5.odb and its own extraction), with
+``scripts/htx_whatif.tcl`` at isb_core, and at isb_chip on the layout and
+extraction of the chip trial of runs/isb_chip-trial-10.rst (the chip's own
+layout does not depend on the block's cells) through a slow timing view that
+``flow/isb_core/views.tcl`` wrote from 5_4_eco5. Worst slack (ns) over the
+htx_data and htx_mark outputs, per edge:
+
+=================================  =======  ======================  =======================
+database                           corner   isb_core setup / hold   chip pins setup / hold
+=================================  =======  ======================  =======================
+eco5, own extraction               slow     +0.111 / +0.010         +0.036 / -0.025
+eco5                               typical  +0.144 / +0.086
+eco5                               fast     +0.162 / +0.124
+eco5 with the ninth pass's sizes   slow     +0.085 / +0.033         +0.011 / -0.002 (estimate)
+eco5 with the tenth pass's sizes   slow     +0.080 / +0.049         +0.022 / +0.023 (estimate)
+eco5 with the tenth pass's sizes   typical  +0.140 / +0.118
+eco5 with the tenth pass's sizes   fast     +0.162 / +0.142
+=================================  =======  ======================  =======================
+
+With the ninth pass's sizes htx_mark[3] would have missed hold on the falling
+edge at the chip (setup +0.068, hold -0.002 ns) and htx_data[14] would have
+kept 0.011 ns of setup there. The tenth pass's sizes (``htx_trim.tcl``) keep
+htx_data[14]'s leaf and inverter, htx_data[4], [7] and [12]'s inverters and
+htx_mark[1]'s leaf and inverter at their sizes, and set the repeaters of
+htx_data[9] and htx_mark[2] and [3] to sg13g2_buf_8 (36 cells). The chip
+estimates add, output by output, the difference between the chip's and the
+partition's figure at eco5 to the partition's figure with the edit.
