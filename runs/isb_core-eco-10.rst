@@ -1,7 +1,7 @@
 isb_core-eco-10: the ECO rounds of the tenth pass
 =================================================
 
-``make isb_core-eco`` and then ``make isb_core-eco5`` in the build folder of
+``make isb_core-eco``, then ``make isb_core-eco5`` and ``make isb_core-views`` in the build folder of
 isb_core-route-10 (bad3619), 8 threads, on the 2.0 GHz machine of 15 cores.
 The rounds are the ninth pass's scripts, unchanged. Slack below is the
 rounds' own report at the slow corner with forwarded outputs aside, on
@@ -45,6 +45,11 @@ sign-off's extraction (first round) or the previous round's own extraction.
      - the sizing round's result
      - +0.047 ns, no setup or hold miss, hold +0.155 ns (fast +0.070 ns), no slew or capacitance miss
      - 109 cells new or changed, 243 nets routed again, antenna rounds of 4 and 0 nets
+   * - isb_core-eco6 (htx_trim.tcl via eco_edit.tcl)
+     - about 25 min
+     - the fifth round's result
+     - +0.049 ns, no setup or hold miss, hold +0.155 ns (fast +0.070 ns), no slew or capacitance miss
+     - 36 cells resized, 60 nets routed again, no antenna net
 
 First round
 -----------
@@ -137,9 +142,23 @@ fourth round, the round came out better than its estimate::
 The worst core_clk endpoint is now the scheduler's ``jitter_set[0]``
 (+0.08 ns). The forwarded outputs (htx_data, htx_mark, bc) are left to the
 htx rounds and to sign-off, which time them with one corner loaded. The htx
-window of isb_core-eco5 has not been measured yet, neither against
-htx_window.sdc nor at the chip pins through new views, so htx_trim.tcl's sizes
-(tuned on the ninth pass) are not yet judged for the tenth.
+window of isb_core-eco5 was measured against htx_window.sdc and at the chip
+pins, and htx_trim.tcl's sizes were chosen again for the tenth pass before
+isb_core-eco6 (runs/isb_core-htx-structures.rst). From its log::
+
+    htx_trim: 36 cells resized
+    eco_edit: 0 hold endpoints violated after the edits
+    eco: 36 cells new or changed
+    eco: 60 nets to route again
+    eco: antennas after detailed routing, round 1: 0 nets
+    after the last ECO, forwarded outputs aside, slow corner: setup WNS 0.049 ns, TNS 0.00 ns, hold WNS 0.155 ns
+    after the last ECO, forwarded outputs aside, fast corner: setup WNS 5.004 ns, TNS 0.00 ns, hold WNS 0.070 ns
+    after the last ECO, forwarded outputs aside: 0 setup and 0 hold endpoints violated, 0 slew and 0 capacitance violations
+
+isb_core-final then cut the fillers beside the keep-out before the flow's
+finish step::
+
+    keepout_fillers: 80 fill and decap cells within 0.48 um of the keep-out replaced by 79 one-site fillers
 
 runs/isb_core-eco4-10.png is the layout after the fourth round (flow/picture.py
 on its database written as DEF).

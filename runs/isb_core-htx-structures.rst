@@ -203,3 +203,13 @@ htx_mark[1]'s leaf and inverter at their sizes, and set the repeaters of
 htx_data[9] and htx_mark[2] and [3] to sg13g2_buf_8 (36 cells). The chip
 estimates add, output by output, the difference between the chip's and the
 partition's figure at eco5 to the partition's figure with the edit.
+
+Routed, isb_core-eco6 (own extraction, 5_4_eco6): the partition at slow setup
++0.062 ns and hold +0.046 ns per edge, typical +0.132 / +0.118 ns, fast
++0.158 / +0.143 ns. At the chip pins through the views that ``make
+isb_core-views`` wrote from it, on the chip trial's layout and extraction: slow
++0.007 / +0.019 ns, typical +0.090 / +0.096 ns, fast +0.173 / +0.165 ns. The
+estimate held within 0.011 ns on every output but htx_mark[3] and htx_data[7]'s
+rising edge: htx_mark[3] came out 0.025 to 0.030 ns later on both edges than
+estimated, and is the worst output at the chip (setup +0.008 ns on the rising
+edge, +0.007 ns on the falling edge, hold +0.084 and +0.052 ns).
