@@ -106,3 +106,5 @@ isb_core-eco3-10,bad3619,5_4_eco3,-0.310,-0.90,0.156,,,,"last-round script in 42
 isb_core-eco4-10,bad3619,5_4_eco4,-0.310,-0.90,0.156,,,,"last-round script again in 32 min: 2 nets routed again; 13 setup endpoints left for isb_core-eco-setup"
 isb_core-eco-setup-10,6bef64b,5_4_eco_setup,0.082,0.00,0.155,,0,,"cell sizes alone on the fourth round's extraction (setup_sizes.tcl): 6 cells resized, 11 nets routed again in 24 min; no setup, hold, slew or capacitance miss, forwarded outputs aside"
 isb_core-eco5-10,af6b569,5_4_eco5,0.047,0.00,0.155,,,,"htx structure 4 (eco_htx.tcl) on the sizing round in 49 min: 109 cells new or changed, 243 nets routed again, antenna rounds 4 and 0; no setup, hold, slew or capacitance miss, forwarded outputs aside; htx window not yet measured"
+isb_core-eco6-10,3bd06eb,5_4_eco6,0.049,0.00,0.155,,0,,"36 htx cells resized in place (htx_trim.tcl chosen again for the tenth pass, via eco_edit.tcl); 60 nets routed again, no antenna net; htx per edge +0.062 / +0.046 ns at slow on its own extraction; chip pins +0.007 / +0.019 ns through the new views on the chip trial's layout"
+isb_core-signoff-10,3bd06eb,signoff --record,0.061966,,0.045841,,0,973478,"SIGNOFF PASS: 29 passed; setup between registers +0.081849 ns; htx window per edge +0.061966 / +0.045841 ns at slow; figures recorded in runs/signoff.csv"
