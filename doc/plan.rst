@@ -1355,10 +1355,9 @@ Verification
 
 The 6-cycle bound is met when the testbench shows it at every bank.
 
-Per-bank timing of isb_core-signoff-9 (the ninth pass, with two timing ECO
-rounds and four last rounds, the last of commit c570fda) with
-isb_chip-signoff-9, flat across both levels; ``make bank-report`` gave the
-same figures as on the eighth pass:
+Per-bank timing of isb_core-signoff-10 (the tenth pass, NUM_EP 8, with
+seven ECO rounds, the last of commit 3bd06eb) with isb_chip-signoff-10, flat
+across both levels:
 routed length of each bank's request nets (address, data, controls from the
 channel registers to the SRAM) and return nets (SRAM data out to the channel),
 worst setup slack at the slow corner and worst hold slack at the fast corner
@@ -1379,77 +1378,77 @@ unit-buffer``) at every bank.
      - return setup (ns)
      - return hold (ns)
    * - 0
-     - 220
-     - 17071
-     - 8.900
-     - 0.112
+     - 157
+     - 10301
+     - 8.908
+     - 0.123
      - 64
-     - 1309
-     - 1.662
-     - 2.928
+     - 1273
+     - 1.741
+     - 2.907
    * - 1
-     - 159
-     - 12475
-     - 9.241
-     - 0.087
+     - 152
+     - 14738
+     - 8.946
+     - 0.110
      - 64
-     - 1324
-     - 1.710
-     - 2.916
+     - 1218
+     - 1.933
+     - 2.830
    * - 2
-     - 236
-     - 17392
-     - 8.458
-     - 0.124
+     - 158
+     - 10520
+     - 8.914
+     - 0.117
      - 64
-     - 860
-     - 1.778
-     - 2.870
+     - 944
+     - 1.758
+     - 2.880
    * - 3
-     - 139
-     - 12354
-     - 8.566
+     - 205
+     - 15246
+     - 8.907
      - 0.105
-     - 64
-     - 1258
-     - 1.643
-     - 2.911
-   * - 4
-     - 317
-     - 15960
-     - 8.141
-     - 0.100
-     - 64
-     - 1343
-     - 1.667
-     - 2.932
-   * - 5
-     - 154
-     - 11646
-     - 8.536
-     - 0.089
      - 66
-     - 2228
-     - 1.353
-     - 2.915
-   * - 6
-     - 213
-     - 14652
-     - 7.974
-     - 0.121
+     - 1621
+     - 1.355
+     - 2.964
+   * - 4
+     - 157
+     - 13113
+     - 8.754
+     - 0.129
      - 64
-     - 1080
-     - 1.552
-     - 2.946
+     - 1509
+     - 1.751
+     - 2.908
+   * - 5
+     - 257
+     - 16695
+     - 8.751
+     - 0.106
+     - 68
+     - 3144
+     - 1.204
+     - 2.908
+   * - 6
+     - 215
+     - 8520
+     - 8.523
+     - 0.110
+     - 64
+     - 1082
+     - 2.062
+     - 2.606
    * - 7
-     - 227
-     - 13280
-     - 8.464
-     - 0.088
-     - 65
-     - 1758
-     - 1.363
-     - 2.913
+     - 297
+     - 9589
+     - 8.276
+     - 0.133
+     - 70
+     - 2988
+     - 1.365
+     - 2.909
 
 Model checking of the ring protocol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

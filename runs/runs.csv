@@ -108,3 +108,6 @@ isb_core-eco-setup-10,6bef64b,5_4_eco_setup,0.082,0.00,0.155,,0,,"cell sizes alo
 isb_core-eco5-10,af6b569,5_4_eco5,0.047,0.00,0.155,,,,"htx structure 4 (eco_htx.tcl) on the sizing round in 49 min: 109 cells new or changed, 243 nets routed again, antenna rounds 4 and 0; no setup, hold, slew or capacitance miss, forwarded outputs aside; htx window not yet measured"
 isb_core-eco6-10,3bd06eb,5_4_eco6,0.049,0.00,0.155,,0,,"36 htx cells resized in place (htx_trim.tcl chosen again for the tenth pass, via eco_edit.tcl); 60 nets routed again, no antenna net; htx per edge +0.062 / +0.046 ns at slow on its own extraction; chip pins +0.007 / +0.019 ns through the new views on the chip trial's layout"
 isb_core-signoff-10,3bd06eb,signoff --record,0.061966,,0.045841,,0,973478,"SIGNOFF PASS: 29 passed; setup between registers +0.081849 ns; htx window per edge +0.061966 / +0.045841 ns at slow; figures recorded in runs/signoff.csv"
+isb_chip-signoff-10,3bd06eb,signoff --record,0.006992,,0.018915,,0,,"SIGNOFF PASS: 30 passed; htx window at the chip pins through the timing view +0.006992 / +0.018915 ns at slow; levels on isb_core-signoff-10; DRC with extra rules and density 3333 s; figures recorded in runs/signoff.csv"
+isb_core-scan-10,3bd06eb,scan-sim,,,,,,,"four chains of 1791 to 1792 registers shift at slow and fast with sign-off's delays of isb_core-signoff-10; 131294 timing-check limits without violation"
+isb_chip-antenna-2,3bd06eb (GDS of isb_chip-signoff-10),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 4 nets inside isb_core at 200.1 to 200.6 against 200, within the 220 allowed"

@@ -7,12 +7,12 @@ isb_chip,die_area_um2,1.35551e+07
 isb_chip,die_side_difference_um,0
 isb_chip,excepted_endpoints,98
 isb_chip,exceptions,15
-isb_chip,hold_slack_ns,0.010685
+isb_chip,hold_slack_ns,0.018915
 isb_chip,max_delays_ns,11.428
 isb_chip,multicycles,-1
 isb_chip,period_ns,11.428
-isb_chip,power_mw,90.1214
-isb_chip,setup_slack_ns,0.016618
+isb_chip,power_mw,90.0041
+isb_chip,setup_slack_ns,0.006992
 isb_chip,synth_cells,72
 isb_chip,timed_endpoints,102
 isb_chip,wire_length_um,10828.9
