@@ -78,8 +78,9 @@ Project checks on the two runs
 * ``make flat-timing``: func slow, func fast, shift slow and shift fast PASS.
   At slow ``PASS htx window rise ... setup slack 0.076 (htx_mark[3]), hold
   slack 0.106 (htx_data[15])`` and ``PASS htx window fall ... setup slack 0.084
-  (htx_mark[3]), hold slack 0.099 (htx_data[9])``; setup between registers
-  0.076 ns at slow, hold 0.070 ns at fast.
+  (htx_mark[3]), hold slack 0.099 (htx_data[9])``. The worst setup at slow,
+  0.076 ns, is that htx window item; the worst core_clk path ends at
+  u_core/u_scheduler.jitter_set[0] with 0.08 ns. Hold at fast 0.070 ns.
 * ``make bank-report``: runs/isb_core-banks.csv and the table in the plan's
   verification section, regenerated from these runs.
 * ``make utilization``: ``PASS utilization: 53.46% (target 53 +/- 3%)``,
