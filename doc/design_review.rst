@@ -280,9 +280,11 @@ was carried out.
      - sign-off output checks of isb_core at three corners
        (isb_core-signoff-9, against the per-edge budget of
        flow/isb_core/htx_window.sdc), the chip's own at the chip pins
-       (isb_chip-signoff-9) and flat timing in both modes, all passed; the
-       symmetric +/-0.25 ns at the partition is not met by design
-       (runs/isb_core-htx-structures.rst)
+       (isb_chip-signoff-9) and flat timing in both modes, all passed, and
+       passed again on the tenth pass (isb_core-signoff-10 +0.062 / +0.046 ns
+       per edge at slow, isb_chip-signoff-10 +0.007 / +0.019 ns at the chip
+       pins, flat timing in both modes); the symmetric +/-0.25 ns at the
+       partition is not met by design (runs/isb_core-htx-structures.rst)
    * - 21
      - With ``regs`` at the north edge, a request that loses at bank 6 must
        reach the S channel register and the port register in one cycle over

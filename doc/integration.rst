@@ -14,16 +14,14 @@ behavior seen from outside are specified in *ISB chip interface*, and the pad
 order in *ISB chip plan*, section Pads. Here we give what the board and the
 chip integration need on top of that.
 
-Release 1.0, the ninth layout pass, is signed off at both levels.
-isb_core-signoff-9 ends SIGNOFF PASS with 29 checks passed and
-isb_chip-signoff-9 with 30, and so do the release runs isb_core-release-2 and
-isb_chip-release-2 (runs/release-1.0.rst). The RTL at the head of the
-repository has changed since (``isb_core`` is built with NUM_EP 8 instead of
-6). Its layout, the tenth pass, is routed and through six ECO rounds but
-not signed off (isb_core-eco-10). Every layout figure below is
-release 1.0's and names the run it comes from, and the run records are kept
-under runs/ by the same names. What release 1.0 leaves open is listed under
-Open items at the end.
+The tenth layout pass, which builds ``isb_core`` with NUM_EP 8, is signed off
+at both levels. isb_core-signoff-10 ends SIGNOFF PASS with 29 checks passed
+and isb_chip-signoff-10 with 30. The release runs of the tenth pass are
+recorded in runs/release-2.0.rst. Release 1.0 was the ninth pass, built with
+NUM_EP 6 (runs/release-1.0.rst). Every layout figure below is the tenth
+pass's and names the run it comes from, and the run records are kept under
+runs/ by the same names. What the tenth pass leaves open is listed under Open
+items at the end.
 
 Clocks
 ------
@@ -80,12 +78,12 @@ Both forwarded clocks leave through sg13g2_IOPadOut30mA pads into the board's
 bc_clk and are captured on its rising edge. htx_data and htx_mark are launched
 within +/-0.8 ns of each htx_clk edge, and the receiver centers its own
 capture. The window is met at the chip pins at every corner, at slow with
-+0.017 ns setup and +0.011 ns hold through isb_core's timing model
-(isb_chip-signoff-9) and +0.092 / +0.093 ns in flat timing (``make
-flat-timing`` on isb_core-signoff-9 and isb_chip-signoff-9). Setup between
-registers is met at every corner, the worst at slow being +0.043 ns from
-``u_buffer.g_channel[1].w_valid`` to ``u_buffer.s_port_wdata[2]``
-(isb_core-signoff-9).
++0.007 ns setup and +0.019 ns hold through isb_core's timing model
+(isb_chip-signoff-10) and +0.076 / +0.099 ns in flat timing (``make
+flat-timing`` on isb_core-signoff-10 and isb_chip-signoff-10). Setup between
+registers is met at every corner, the worst at slow being +0.082 ns from
+``u_scheduler.compare_ep[0]`` to ``u_scheduler.jitter_set[0]``
+(isb_core-signoff-10).
 
 Power-up and reset
 ------------------
@@ -176,14 +174,14 @@ isb_core is fed around the ring.
      - sg13g2_IOPadVdd
      - west vdd_0, north vdd_0 and vdd_1, south vdd_0
      - 1.08, 1.20, 1.32 V
-     - isb_core 0.169%, 2.02 mV (isb_core-signoff-9), chip 0.474%, 5.69 mV
-       (isb_chip-signoff-9)
+     - isb_core 0.12558%, 1.51 mV (isb_core-signoff-10), chip 0.47875%,
+       5.74 mV (isb_chip-signoff-10)
    * - VSS
      - sg13g2_IOPadVss
      - west vss_0, north vss_0 and vss_1, south vss_0
      - 0 V
-     - isb_core 0.518%, 6.21 mV (isb_core-signoff-9), chip 0.364%, 4.37 mV
-       (isb_chip-signoff-9)
+     - isb_core 0.894%, 10.7 mV (isb_core-signoff-10), chip 0.3675%, 4.41 mV
+       (isb_chip-signoff-10)
    * - IOVDD
      - sg13g2_IOPadIOVdd
      - west iovdd_0, east iovdd_0 and iovdd_1, north iovdd_0
@@ -199,17 +197,16 @@ The static IR limit of 3% per rail is split between the levels, 2% from
 isb_core's pins to its cells and 1% from the pads to those pins, because the
 two drops add. isb_core's figures above are against its 2% and the chip's
 against its 1%. The chip's check counts ``isb_core`` as one instance drawing
-the 41.46 mW of isb_core-signoff-9, feeds each rail from ideal supplies at its
+the 41.84 mW of isb_core-signoff-10, feeds each rail from ideal supplies at its
 four pad pins on Metal5, and leaves out the pads' own current. Its worst drop
-on both rails lies on ``isb_core`` (isb_chip-signoff-9). ``make ir-levels``
-adds the two levels and passes with 0.643% on VDD and 0.882% on VSS against
-3% (isb_core-signoff-9 with isb_chip-signoff-9).
+on both rails lies on ``isb_core`` (isb_chip-signoff-10). ``make ir-levels``
+adds the two levels and passes with 0.604% on VDD and 1.262% on VSS against
+3% (isb_core-signoff-10 with isb_chip-signoff-10).
 
-isb_core draws 41.46 mW with the workload run's activity (isb_core-signoff-9;
-21.83 mW of the eighth pass's 41.50 mW was in the clock network, and the ninth
-pass's share was not broken down). isb_chip-signoff-9 counts isb_core with
-that figure and reports 90.12 mW for the chip, of which 48.66 mW is in the
-pads. No supply current per pad has been computed.
+isb_core draws 41.84 mW with the workload run's activity, 21.74 mW of it in
+the clock network (isb_core-signoff-10, typical corner). isb_chip-signoff-10
+counts isb_core with that figure and reports 90.0 mW for the chip, of which
+48.17 mW is in the pads. No supply current per pad has been computed.
 
 Test mode and scan
 ------------------
@@ -233,25 +230,28 @@ rst_n, with the synchronizers bypassed and CONTROL ignored. To enter shift:
    rising core_clk edge, and scan_out[k] is sampled with up to 8 ns of setup
    and no hold.
 
-There are four chains, scan_in[k] to scan_out[k], each of 1,702 registers, and
-scan_out lags scan_in by exactly 1,702 cycles (``make scan-sim`` on
-isb_core-signoff-9). Together they hold all 6,808 scan flops. The chains are
-grouped by clock tree and edge, and a lockup latch joins two groups where a
-chain changes tree or edge. Chains 0 to 2 run on core_clk's rising edge alone
-and have none, while chain 3 runs through seven groups on all four trees and
-has 6. While shifting, htx_clk, htx_data, htx_mark and spi_miso keep toggling
-on core_clk, and bc_clk runs at 12.5 MHz with bc_data and bc_ctl behind it, so
-the tester must not expect them to be quiet.
+There are four chains, scan_in[k] to scan_out[k], of 1,791, 1,792, 1,791 and
+1,792 registers, and each scan_out lags its scan_in by as many cycles as its
+chain has registers (``make scan-sim`` on isb_core-signoff-10). Together they
+hold all 7,166 scan flops. The chains are grouped by clock tree and edge, and
+a lockup latch joins two groups where a chain changes tree or edge. Chains 0
+to 2 run on core_clk's rising edge alone and have none, while chain 3 runs
+through seven groups on all four trees and has 6. While shifting, htx_clk,
+htx_data, htx_mark and spi_miso keep toggling on core_clk, and bc_clk runs at
+12.5 MHz with bc_data and bc_ctl behind it, so the tester must not expect them
+to be quiet.
 
 The four chains shift at the slow and fast corners with delays from sign-off's
-parasitics, against 125,188 timing-check limits without a violation
-(``make scan-sim`` on isb_core-signoff-9). In isb_core shift setup between
-registers is +1.523 ns at slow and hold +0.071 ns at fast, and spi_miso meets
-a budget that counts the chip's clock and output pads by 0.072 ns
-(isb_core-signoff-9). At the chip pins spi_miso meets the tester's 8 ns by
-0.076 ns through isb_core's timing model (isb_chip-signoff-9), and flat timing
-in shift passes at both corners (``make flat-timing`` on isb_core-signoff-9
-and isb_chip-signoff-9; see *ISB chip pads and board timing*, section "Scan
+parasitics, against 131,294 timing-check limits without a violation
+(``make scan-sim`` on isb_core-signoff-10). In isb_core shift setup between
+registers is +0.709 ns at slow and hold +0.070 ns at fast, and the outputs
+meet a budget that counts the chip's clock and output pads at slow by
+0.524 ns or more, htx_clk being the closest and spi_miso at 0.860 ns
+(isb_core-signoff-10). At the chip pins the outputs meet the tester's 8 ns
+through isb_core's timing model at slow by 0.536 ns or more, again htx_clk
+the closest and spi_miso at 0.871 ns (isb_chip-signoff-10), and flat timing
+in shift passes at both corners (``make flat-timing`` on isb_core-signoff-10
+and isb_chip-signoff-10; see *ISB chip pads and board timing*, section "Scan
 shift").
 
 Only shift is a timed mode. A capture cycle (scan_en at 0 with test_mode at
@@ -302,8 +302,9 @@ decap cells that end within one site of the edge by one-site fillers that stop
 a site short (flow/isb_core/keepout_fillers.tcl). Without that step the
 tenth pass's routed block put NWell and pSD of 80 row-end fillers into the
 square, and ``make keepout-gds`` failed on the chip's GDS with 478 shapes. With
-it, the check passes on both GDS files (isb_chip-trial-10). In that trial the
-chip's global Metal2 density stood 0.81 points above its 35% minimum.
+it, the check passes on both GDS files (isb_chip-trial-10), and on the chip's
+GDS of isb_chip-signoff-10. In that trial the chip's global Metal2 density
+stood 0.81 points above its 35% minimum.
 
 Hand-off views
 --------------
@@ -343,8 +344,8 @@ chip's from its final routed database around them.
      - one each, with sign-off's capacitance unit for the corner (typical
        nominal)
      - all
-     - the second ECO round's extraction with the platform's
-       rcx_patterns.rules (flow/isb_core/eco.tcl)
+     - the last ECO round's extraction with the platform's
+       rcx_patterns.rules (flow/isb_core/eco_last.tcl)
    * - isb_core_slow.lib
      - timing model
      - slow_1p08V_125C for cells and SRAMs
@@ -410,10 +411,10 @@ A few points about these views need care:
   htx_clk is timed from hclk on both edges and bc_clk from the rising edge of
   core_clk. scan_out has no function in them, and the chip's func.sdc holds
   ``u_core/scan_out[*]`` at 0 (isb_chip-model-1). Through the model the htx
-  window reads about 75 ps worse in setup and 80 ps worse in hold than flat
+  window reads about 70 ps worse in setup and 80 ps worse in hold than flat
   timing, since a model credits none of isb_core's shared clock path
-  (isb_chip-signoff-9 against ``make flat-timing`` on isb_core-signoff-9 and
-  isb_chip-signoff-9).
+  (isb_chip-signoff-10 against ``make flat-timing`` on isb_core-signoff-10 and
+  isb_chip-signoff-10).
 * isb_core.sdc is func.sdc followed by htx_window.sdc, which restates the htx
   window edge by edge as the chip's pads leave it; the flow itself reads
   func.sdc alone, whose symmetric +/-0.25 ns is tighter.
@@ -424,28 +425,22 @@ A few points about these views need care:
   (/opt/signoff/sdc.tcl) for ``at_mean_arrival``, which is not part of the
   views. isb_core's SDCs need nothing outside them.
 * ``make views`` gathered the eighteen files above on the layouts of
-  isb_core-signoff-9 and isb_chip-signoff-9 (the ninth pass, last ECO round
-  of commit c570fda, runs/isb_core-signoff-9.rst).
+  isb_core-signoff-10 and isb_chip-signoff-10 (the tenth pass, last ECO round
+  of commit 3bd06eb, runs/isb_core-signoff-10.rst).
 
 Open items
 ----------
 
-Release 1.0 leaves these open:
+The tenth pass leaves these open:
 
 * The placer does not hold the plan's order of units by data flow. Three
   sets of placement regions timed at -10.71, -11.47 and -5.73 ns at
   placement against +0.71 ns without them, so the flow places without
   regions (isb_core-place-units). This is the one row of signoff/pending.
 * The chip's DRC passes with the kit's extra rules and its density deck,
-  taking isb_core as a black box on its own passing DRC (isb_chip-signoff-9).
+  taking isb_core as a black box on its own passing DRC (isb_chip-signoff-10).
   isb_core's DRC ran the main rules only, so the extra rules have not been
   run over isb_core's content.
-* The chip's GDS with the keep-out left empty has been made and checked only
-  in a trial on the tenth pass's routed block before its ECO rounds
-  (isb_chip-trial-10): ``make keepout-gds`` passes there, and the density
-  deck's global figures pass. Its three AFil.g2 windows inside isb_core failed
-  as they did before isb_core's fill carried decap cells, so the final
-  chip's density run is still to come.
 
 Not measured on the current design: the IR drop of the IO rails, the pads'
 own share of the core rails' drop, supply current per pad and timing of a

@@ -33,10 +33,10 @@ Board timing
 The budgets at the pins are those of *ISB chip interface*, section "Pin
 timing". The figures below come from the project's flat timing (``make
 flat-timing``), which times ``isb_chip`` with the netlist and extracted
-parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-9 and
-isb_core-signoff-9, the ninth pass, whose last ECO round is that of commit
-c570fda (runs/isb_core-signoff-9.rst). The slow corner is 1.08 V and 125 C, the fast
-one 1.32 V and -40 C, both with 5% OCV. Every output drives 8 pF, and
+parasitics of ``isb_core`` inside it, on the layouts of isb_chip-signoff-10 and
+isb_core-signoff-10, the tenth pass, whose last ECO round is that of commit
+3bd06eb (runs/isb_core-signoff-10.rst). The slow corner is 1.08 V and 125 C,
+the fast one 1.32 V and -40 C, both with 5% OCV. Every output drives 8 pF, and
 the constraints take every clock at a 50% duty cycle.
 
 Each figure is the slack in ns beyond the budget at the pins, so a positive
@@ -59,62 +59,62 @@ Functional mode
      - figure from
    * - core_clk
      - 11.428 ns period (87.5 MHz), uncertainty 0.35 ns setup and 0.05 ns hold
-     - 0.04, 0.24
-     - 5.36, 0.07
+     - 0.08, 0.16
+     - 5.41, 0.07
      - worst core_clk paths, inside ``isb_core``
    * - rst_n, spi_cs_n
      - asynchronous, at their registers within 11.428 ns, no hold check
-     - at least 3.44, not checked
-     - at least 7.96, not checked
+     - at least 2.51, not checked
+     - at least 7.66, not checked
      - worst path under a max-delay bound
    * - lrx_data, lrx_ctl, registers on the rising lrx_clk edge
      - within +/-1.0 ns of both lrx_clk edges
-     - 1.931, 2.925
-     - 5.954, 0.546
+     - 1.848, 2.993
+     - 5.919, 0.569
      - own paths, 18 registers
    * - lrx_data, lrx_ctl, registers on the falling lrx_clk edge
      - within +/-1.0 ns of both lrx_clk edges
-     - 2.585, 2.477
-     - 6.222, 0.455
+     - 2.493, 2.494
+     - 6.182, 0.460
      - own paths, 18 registers
    * - htx_data, htx_mark, half on the rising htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - 0.092, 0.093
-     - 0.477, 0.198
+     - 0.076, 0.106
+     - 0.465, 0.199
      - own paths
    * - htx_data, htx_mark, half on the falling htx_clk edge
      - launched within +/-0.8 ns of the htx_clk edge
-     - 0.099, 0.098
-     - 0.210, 0.486
+     - 0.084, 0.099
+     - 0.208, 0.487
      - own paths
    * - hevt
      - valid 2 to 12 ns after the rising hclk edge
-     - at least 6.05, at least 0.33
-     - 7.62, at least 0.10
+     - at least 5.97, at least 0.40
+     - 7.49, at least 0.11
      - worst hclk paths, hevt's own for setup at fast
    * - bc_data, bc_ctl
      - receiver setup up to 4.572 ns (20% of bc_clk's 22.856 ns) and hold 0
        against the rising bc_clk edge at its pin
-     - 2.80, 1.51
-     - 5.06, 0.31
+     - 3.68, 1.36
+     - 5.34, 0.25
      - own paths
    * - spi_mosi (in), spi_miso (out)
      - spi_mosi driven 0 to 10 ns after the falling spi_sclk edge, spi_miso
        valid from 10 ns before the rising edge until it (20% of 50 ns)
-     - at least 7.57, at least 0.34
-     - at least 8.86, at least 0.10
+     - at least 8.23, at least 0.37
+     - at least 9.04, at least 0.12
      - worst spi_sclk paths, inside ``isb_core``
 
-The spi row's figures were taken with spi_mosi's delays against the rising
-sclk edge. Against the falling edge its setup budget is half a period
-shorter, and no run has timed it that way yet.
+The spi row is timed with spi_mosi's delays against the falling sclk edge
+(``-clock_fall``), as the constraints of both levels set them, so spi_mosi has
+half a period for setup.
 
 The host transmit window holds at both corners (``make flat-timing`` on
-isb_core-signoff-9 and isb_chip-signoff-9), at slow with 0.092 ns and more on
+isb_core-signoff-10 and isb_chip-signoff-10), at slow with 0.076 ns and more on
 each side::
 
-    PASS htx window rise              data -0.837 to +0.839 ns from htx_clk, setup slack 0.092 (htx_mark[1]), hold slack 0.093 (htx_mark[2])
-    PASS htx window fall              data -0.896 to +0.895 ns from htx_clk, setup slack 0.099 (htx_mark[0]), hold slack 0.098 (htx_mark[2])
+    PASS htx window rise              data -0.819 to +0.849 ns from htx_clk, setup slack 0.076 (htx_mark[3]), hold slack 0.106 (htx_data[15])
+    PASS htx window fall              data -0.892 to +0.907 ns from htx_clk, setup slack 0.084 (htx_mark[3]), hold slack 0.099 (htx_data[9])
 
 Most of the window goes to the 30 mA pads themselves. Into 8 pF at slow a pad
 rises in 3.88 ns and falls in 3.73 ns, and htx_clk crosses its pad in one
@@ -124,15 +124,17 @@ the falling one. ``isb_core`` therefore launches htx_clk's own edges apart
 from its data's (plan, section DDR windows). Note that the data offsets in
 these lines are taken before the shared part of the hclk tree is credited
 back, so they look wider than the window. The slacks are the figures to hold
-against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-9, which sees
+against +/-0.8 ns. Sign-off's own check of isb_chip-signoff-10, which sees
 ``isb_core`` through its timing model and so credits none of the partition's
-shared clock path, reads the same window at +0.017 ns setup and +0.011 ns
-hold at slow (htx_whatif.tcl on the same views, runs/isb_core-htx-structures.rst).
+shared clock path, reads the same window at +0.007 ns setup and +0.019 ns
+hold at slow.
 
 core_clk meets its period at both corners. At slow its worst path ends at
-u_core/u_buffer.s_port_wdata[2] inside ``isb_core`` with 0.04 ns to spare.
+u_core/u_scheduler.jitter_set[0] inside ``isb_core`` with 0.08 ns to spare.
 This is the endpoint of the worst register-to-register setup slack in
-isb_core-signoff-9 (+0.043 ns). The fast corner passes throughout.
+isb_core-signoff-10 (+0.082 ns). The chip's worst setup slack at slow
+(0.076 ns) is htx_mark[3]'s on the rising htx_clk edge. The fast corner passes
+throughout.
 
 The budgets of hevt and lrx count from their clocks at the pins, and those of
 the back channel from bc_clk at its own pin, because bc_clk reaches no
@@ -181,26 +183,27 @@ must be 0, and scan_out is driven low.
      - figure from
    * - scan_in
      - driven 0 to 8 ns after the rising core_clk edge
-     - at least 3.59, at least 0.24
-     - at least 8.18, at least 0.07
+     - at least 4.59, at least 0.16
+     - at least 8.63, at least 0.07
      - worst core_clk paths
    * - scan_out, spi_miso, htx_clk, htx_data, htx_mark
      - valid from 8 ns before the rising core_clk edge until that edge
-     - 3.59 (spi_miso), at least 0.24
-     - 8.18 (htx_clk), at least 0.07
-     - worst core_clk paths, spi_miso's own for setup at slow and htx_clk's
-       at fast
+     - 4.59 (scan_out[3]), at least 0.16
+     - 8.63 (htx_clk), at least 0.07
+     - worst core_clk paths, scan_out[3]'s own for setup at slow and
+       htx_clk's at fast
    * - bc_data, bc_ctl
      - valid from 16 ns before the rising bc_clk edge at its pin until that
        edge
-     - 19.94, 1.51
-     - 22.20, 0.31
+     - 20.82, 1.36
+     - 22.48, 0.25
      - own paths
 
 Both corners pass in shift (``flat timing shift slow: PASS``, ``flat timing
 shift fast: PASS``). Sign-off's own check of the chip, which sees
-``isb_core`` through its timing model, passes spi_miso in shift at slow by
-0.076 ns (isb_chip-signoff-8). There the budget counts from core_clk at its
-pin (8 ns of output delay in its effective constraints), while flat timing
-counts it from the mean arrival of core_clk at its registers
-(``at_mean_arrival``), hence the larger flat figure.
+``isb_core`` through its timing model, passes the outputs in shift at slow,
+the htx outputs by 0.536 ns (htx_clk) and more, scan_out[3] by 0.670 ns and
+spi_miso by 0.871 ns (isb_chip-signoff-10). There the budget counts from
+core_clk at its pin (8 ns of output delay in its effective constraints), while
+flat timing counts it from the mean arrival of core_clk at its registers
+(``at_mean_arrival``), hence the larger flat figures.

@@ -821,11 +821,11 @@ other cells at about 11 um2. Scan turns each flop into sg13g2_sdfrbp_1
 (68.9 um2), which adds about 0.11 mm2, and hold repair adds 600 to 1,300 small
 cells. Both go into the same rows, which brings utilization to about 54%.
 
-That estimate counts six contexts. On the frozen outline the released layout,
-built with six, reads 53.00% (``make utilization`` on isb_core-signoff-9). Eight
-contexts add about 0.04 mm2 of logic (run synth-size, 4.6088 against
-4.5658 mm2 of chip area at 8 and 6), which brings the frozen outline to about
-53.5% (estimate).
+That estimate counts six contexts. Eight add about 0.04 mm2 of logic (run
+synth-size, 4.6088 against 4.5658 mm2 of chip area at 8 and 6). On the frozen
+outline the layout built with eight reads 53.46% with its 34,795 synthesized
+logic cells, and 57.96% with every placed cell but fill and decap (``make
+utilization`` on isb_core-signoff-10).
 
 .. list-table:: Die, from the die edge inward on each side
    :header-rows: 1
@@ -1223,9 +1223,9 @@ and the chip is built with eight. The first synthesis (run synth-size, commit
 One context costs about 990 cells and 180 flops. At ``NUM_EP`` 8, as built,
 the logic is 10% above the estimate. With buffers and ties the synthesis
 counted 44,896 cells, well inside the ceiling of 62,000 cells in
-``isb_core``'s sign-off limits, and the frozen outline holds the logic at
-about 53.5% utilization (estimate, see Floorplan). Counted by group below,
-the design with eight contexts holds about 7,050 flops (estimate).
+``isb_core``'s sign-off limits, and the frozen outline holds the logic (see
+Floorplan). Counted by group below, the design with eight contexts holds
+about 7,050 flops (estimate).
 
 The crossbar pipeline, counted by edge from the table in Buffer and crossbar,
 holds about 2,100 flops, and the W queue in ``frame_rx`` another 300. About 2,400
