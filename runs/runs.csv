@@ -111,3 +111,5 @@ isb_core-signoff-10,3bd06eb,signoff --record,0.061966,,0.045841,,0,973478,"SIGNO
 isb_chip-signoff-10,3bd06eb,signoff --record,0.006992,,0.018915,,0,,"SIGNOFF PASS: 30 passed; htx window at the chip pins through the timing view +0.006992 / +0.018915 ns at slow; levels on isb_core-signoff-10; DRC with extra rules and density 3333 s; figures recorded in runs/signoff.csv"
 isb_core-scan-10,3bd06eb,scan-sim,,,,,,,"four chains of 1791 to 1792 registers shift at slow and fast with sign-off's delays of isb_core-signoff-10; 131294 timing-check limits without violation"
 isb_chip-antenna-2,3bd06eb (GDS of isb_chip-signoff-10),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 4 nets inside isb_core at 200.1 to 200.6 against 200, within the 220 allowed"
+isb_core-release-3,5fe5a15,signoff --release,0.061966,,0.045841,,0,973478,SIGNOFF PASS: 30 passed (release bars); 44 min
+isb_chip-release-3,5fe5a15,signoff --release,0.006992,,0.018915,,0,,SIGNOFF PASS: 31 passed (release bars); levels and DRC black box on isb_core-signoff-10; 62 min

@@ -15,49 +15,47 @@ in IHP SG13G2 at 87.5 MHz, with two levels: the hardened partition `isb_core`
 *isb_chip: 88 pads round a square die of 3,681.72 um with the seal ring, the
 core ring and its straps, and `isb_core` in the middle (drawn by `make
 isb_chip-final-picture`; the chip's own layout is the same in
-isb_chip-signoff-9). `isb_core` as routed in the ninth pass is in
-runs/isb_core-signoff-9.png: two columns of four banks with the channels
+isb_chip-signoff-10). `isb_core` as routed in the tenth pass is in
+runs/isb_core-signoff-10.png: two columns of four banks with the channels
 between their pin edges, logic in the west and east columns, and the keep-out
 at the southeast corner.*
 
-**Status.** Release 1.0, the ninth pass, is signed off at both levels with
-six endpoint contexts (NUM_EP 6). The RTL at the head of the repository builds
-`isb_core` with NUM_EP 8, the eight contexts that the requirements plan, and
-a link receiver that takes runs of failing frames at the full link rate. Its
-layout, the tenth pass, is routed in detail and through six ECO rounds, with
-no setup, hold, slew or capacitance miss by the rounds' own extraction
-(forwarded outputs aside), and is **not signed off**: its last htx round,
-final stages, chip and sign-off have not run (runs/isb_core-grt-10.rst,
-runs/isb_core-eco-10.rst; the routed partition after the fourth round is
-runs/isb_core-eco4-10.png). The figures in the table below are release 1.0's,
-except where a row names the tenth pass or the RTL at the head.
+**Status.** Release 2.0 is the tenth pass. `isb_core` has the eight endpoint
+contexts that the requirements plan (NUM_EP 8), a link receiver that takes
+runs of failing frames at the full link rate, spi_mosi timed against the
+falling sclk edge at both levels, and the chip's fill leaves the
+process-monitor keep-out empty. Both levels are signed off:
+isb_core-signoff-10 and isb_chip-signoff-10 (`--record`, commit 3bd06eb) end
+SIGNOFF PASS with 29 and 30 checks passed (runs/isb_core-signoff-10.rst), and
+so do the release runs isb_core-release-3 and isb_chip-release-3 at commit
+5fe5a15 (runs/release-2.0.rst). The project's own checks pass on both runs:
+flat timing in both modes at both corners, the scan shift simulation of the
+final netlist at slow and fast, the IR split, utilization, the antennas and
+the keep-out of the chip's GDS.
 
-In release 1.0 both levels are signed off by the ninth pass:
-isb_core-signoff-9 and isb_chip-signoff-9 (`--record`) end SIGNOFF PASS
-(runs/isb_core-signoff-9.rst), and so do the release runs at both levels.
-The database is the eighth pass's (stages to isb_core-eco4, commit 85f2e8c)
-with two last ECO rounds for the htx DDR cells: structure 4 (isb_core-eco5,
-commits 1dce2a0 and 2ec6005) and their sizes (isb_core-eco6, commit c570fda).
-The htx window of the partition is now budgeted edge by edge, as the chip's
-pads leave it (flow/isb_core/htx_window.sdc, commit 0360635): the 30 mA pads
-rise slower than they fall and htx_clk crosses its pad one way at each edge,
-so the partition gets 0.20 ns on one side of each edge and 0.34 ns on the
-other instead of +/-0.25 ns on both (plan, section DDR windows;
-runs/isb_core-htx-structures.rst). isb_core-signoff-9 passes 29 checks, the
-window with +0.088 ns setup and +0.050 ns hold at slow; isb_chip-signoff-9
-passes 30 checks, among them the window at the chip pins with +0.017 /
-+0.011 ns at slow through the timing model, levels, DRC with the kit's extra
-rules and density, and LVS. Flat timing passes in both modes at
-both corners, the window at slow with +0.092 / +0.093 ns. The release runs are
-isb_core-release-2 and isb_chip-release-2 (runs/release-1.0.rst). The first
-htx round ran before signoff/isb_core.toml named htx_window.sdc, and the
-second with that file set back to its earlier content in the working tree
-for the make run. The file is an input of the stage isb_core-eco-parasitics,
-so `make` at the release's commit ran the ECO rounds again from there: every
-round's extraction and database came out the same, and the final netlist,
-GDS and timing views are the same apart from their dates; a fresh clone with
-an empty build folder made the same databases up to detailed routing, on two
-machines (runs/rebuild.rst).
+The tenth pass was placed and routed anew from the synthesis of NUM_EP 8. Its
+global route clears the bank channels without detours only with Metal3 and
+Metal5 keeping five points less for detailed routing (bad3619,
+runs/isb_core-grt-10.rst). Seven ECO rounds follow detailed routing
+(runs/isb_core-eco-10.rst): two timing rounds, two last rounds for what
+routing broke, a round of cell sizes alone (flow/isb_core/setup_sizes.tcl),
+structure 4 of the htx DDR cells, and their sizes, chosen again for this
+pass (flow/isb_core/htx_trim.tcl, runs/isb_core-htx-structures.rst).
+isb_core-final then cuts the fillers beside the keep-out back by one site
+(flow/isb_core/keepout_fillers.tcl), because their NWell and pSD reached
+0.24 um into the square (runs/isb_chip-trial-10.rst).
+
+The htx window of the partition is budgeted edge by edge, as the chip's pads
+leave it (flow/isb_core/htx_window.sdc): the 30 mA pads rise slower than they
+fall and htx_clk crosses its pad one way at each edge, so the partition gets
+0.20 ns on one side of each edge and 0.34 ns on the other instead of
++/-0.25 ns on both (plan, section DDR windows). isb_core-signoff-10 meets it
+with +0.062 ns setup and +0.046 ns hold at slow. At the chip pins the window
+holds with +0.007 / +0.019 ns at slow through the timing model
+(isb_chip-signoff-10) and +0.076 / +0.099 ns in flat timing.
+
+Release 1.0, the ninth pass with six endpoint contexts (NUM_EP 6), is
+superseded (runs/release-1.0.rst).
 
 The first pass (runs isb_core-route-3, isb_core-signoff-1 and
 isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
@@ -103,27 +101,28 @@ at 53.46% (`make utilization` on the tenth pass's tree stage).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s; the same at NUM_EP 8 on the RTL | chip testbench run workload, isb_core-signoff-9 and isb_chip-signoff-9 (c570fda); `signoff run --only bench` at both levels on 4fe302d |
-| link at full rate, runs of failing frames | every frame that passes the checks is stored | FRAME_ERRORS +5, +12 and +64 and all three good frames stored after 5 and 12 bare start words and 64 two-word frames | chip test link_errors on the RTL of bd80040 (tests/tb/run.sh at 0e4073b) |
+| link payload with host read at full rate | at least 195 MB/s | 198.45 MB/s | chip testbench run workload, isb_core-signoff-10 and isb_chip-signoff-10 (3bd06eb) |
+| link at full rate, runs of failing frames | every frame that passes the checks is stored | FRAME_ERRORS +5, +12 and +64 and all three good frames stored after 5 and 12 bare start words and 64 two-word frames | chip test link_errors, which checks both counts exactly; it passes in the benches and gate-level simulations of isb_core-signoff-10 and isb_chip-signoff-10 |
 | host read | at least 196.6 MB/s | 200.00 MB/s | same runs |
 | read latency, any port, farthest bank, no contention | at most 6 cycles | 6 cycles at all 8 banks, writes commit in 3 | buffer unit testbench (`make unit-buffer`), 1fc7963 |
 | ITP to timer latency | 12 cycles within +/-2 | 11 to 12 core cycles (mean 11.5), ITP pairs 4, 8, 15 and 16 hclk cycles apart | chip test itp, 2e98635 |
-| cells of `isb_core` | about 31,000 | 31,820 logic cells (41,778 with buffers and ties) at NUM_EP 6; 34,795 logic cells at NUM_EP 8 | isb_core-signoff-9, `make utilization` on it; tenth pass's tree stage (4fe302d) |
-| core utilization | 53% | 53.00% synthesized (`make utilization`), 57.47% placed after the ECO; tenth pass 53.46% synthesized, 57.58% placed after the tree | isb_core-signoff-9; tenth pass's tree stage (4fe302d) |
-| eight endpoint contexts in the frozen outline | NUM_EP 8 laid out and signed off | **not met yet**: routed in detail with no violation; slow setup -2.276 ns and TNS -119.53 ns on sign-off's extraction before any ECO round (core_clk -2.25 ns at global route, -1.78 ns at NUM_EP 6); -0.310 ns and TNS -0.90 ns (13 endpoints) after four ECO rounds, and +0.082 ns, hold +0.155 ns, no slew or capacitance miss after the sizing round, on the rounds' own extraction with forwarded outputs aside; htx rounds and sign-off not run | isb_core-grt-10g and isb_core-route-10 (bad3619); isb_core-grt-10-ep6; isb_core-eco4-10 (bad3619 with the ninth pass's ECO scripts); isb_core-eco-setup-10 (6bef64b) |
-| line and branch coverage, both levels | at least 90% | 99.8% of lines, 99.8% of branches; 99.4% and 99.4% at NUM_EP 8 on the RTL | isb_core-signoff-9, isb_chip-signoff-9 (c570fda); local `make test` at 3bc1f96 |
-| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 29 of 30 and 19 of 20 (96.7%, 95%) / 29 of 30 and 18 of 20 (96.7%, 90%); the chip's three survivors are caught by unit testbenches (`make mutant-tests`); at NUM_EP 8 on the RTL 93.3% and 100% / 96.7% and 85% (survivors listed under Known weaknesses) | isb_core-signoff-9, isb_chip-signoff-9; `make mutant-tests` at dde7ec5; local `make test` at 3bc1f96 |
-| setup, func, slow, sign-off parasitics | no violation | met between registers, +0.043 ns at slow; shift met, spi_miso +0.072 ns on the chip's budget and +0.076 ns at the chip's pins; typical and fast met | isb_core-signoff-9 (c570fda), isb_chip-signoff-9 |
-| hold, both modes | no violation | met at every corner (fast +0.071 ns; the htx window +0.050 ns at slow) | isb_core-signoff-9 |
-| slew and load | within sign-off's limits | met at every corner; worst slew an SRAM data input at 0.512 ns against 0.595 ns at slow | isb_core-signoff-9 |
-| htx window at the partition's pins | +/-0.25 ns in the first budget; per edge 0.20 ns on the pads' long side and 0.34 ns on the short one since the ninth pass (plan, DDR windows) | per edge: +0.088 / +0.050 ns at slow, +0.138 / +0.113 at typical, +0.159 / +0.141 at fast; against the symmetric +/-0.25 ns -0.052 / -0.090 ns at slow (htx_whatif.tcl on eco6's extraction) | isb_core-signoff-9, isb_core-htx-structures |
-| htx window at the chip pins | within +/-0.8 ns of htx_clk | +0.017 / +0.011 ns at slow, +0.092 / +0.087 at typical, +0.171 / +0.160 at fast through the timing model; flat timing +0.092 / +0.093 ns at slow, +0.210 / +0.198 at fast | isb_chip-signoff-9, `make flat-timing` on it |
-| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout, clock pin slew (69.8 ps) and port skew (core_clk 0.460 ns against 0.5 ns at slow) met | isb_core-signoff-9 |
-| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.518% (VSS), 0.169% (VDD); chip 0.474% (VDD), 0.364% (VSS); `make ir-levels` passes (0.643%, 0.882%) | isb_core-signoff-9, isb_chip-signoff-9 |
-| DRC | clean | isb_core: passes (590 rules), with decap fill; isb_chip: passes (863 rules with the extra rules and density), isb_core as a black box on its own passing run | isb_core-signoff-9, isb_chip-signoff-9 |
-| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes; with diodes credited only from the layer that joins them, two nets inside isb_core read 200.0 and 201.4 against 200, within the 10% that `make antenna-gds` allows | isb_core-signoff-9, isb_chip-signoff-9, isb_chip-antenna-1 |
-| scan chains | four, balanced, every chain shifts | four chains of 1,702 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (125,188 limits) | `make scan-sim` on isb_core-signoff-9 |
-| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's buffer section, unchanged by the ninth pass | isb_core-signoff-9 and isb_chip-signoff-9 |
+| endpoint contexts | eight (NUM_EP 8, accepted 4 to 12) | eight, laid out and signed off in the frozen outline | isb_core-signoff-10, isb_chip-signoff-10 |
+| cells of `isb_core` | about 31,000 | 34,793 logic cells (45,667 with buffers and ties) | isb_core-signoff-10 |
+| core utilization | 53% | 53.46% synthesized (`make utilization`), 57.96% placed after the ECO | isb_core-signoff-10 |
+| line and branch coverage, both levels | at least 90% | 99.42% of lines, 99.42% of branches | isb_core-signoff-10, isb_chip-signoff-10 |
+| mutants, `isb_core` / `isb_chip` | 85% of all and 70% of control | 28 of 30 and 20 of 20 (93.3%, 100%) / 29 of 30 and 17 of 20 (96.7%, 85%); the chip's survivors are caught by unit testbenches (`make mutant-tests`) | isb_core-signoff-10, isb_chip-signoff-10 |
+| setup, func, slow, sign-off parasitics | no violation | met between registers, +0.082 ns at slow (0.08 ns in flat timing); shift met, +0.709 ns at slow; typical and fast met | isb_core-signoff-10 (3bd06eb), `make flat-timing` |
+| hold, both modes | no violation | met at every corner (fast +0.070 ns; the htx window +0.046 ns at slow) | isb_core-signoff-10 |
+| slew and load | within sign-off's limits | met at every corner; worst slew an SRAM data input at 0.513 ns against 0.595 ns at slow | isb_core-signoff-10 |
+| htx window at the partition's pins | per edge 0.20 ns on the pads' long side and 0.34 ns on the short one (plan, DDR windows) | +0.062 / +0.046 ns at slow, +0.132 / +0.118 at typical, +0.159 / +0.143 at fast | isb_core-signoff-10 |
+| htx window at the chip pins | within +/-0.8 ns of htx_clk | +0.007 / +0.019 ns at slow, +0.090 / +0.096 at typical, setup +0.173 at fast through the timing model (every output's hold at fast +0.100 or more); flat timing +0.076 / +0.099 ns at slow, +0.208 / +0.199 at fast | isb_chip-signoff-10, `make flat-timing` on it |
+| clock trees | fanout 8, clock pin slew 150 ps at typical | fanout, clock pin slew (91.5 ps) and port skew (core_clk 0.454 ns against 0.5 ns at slow) met | isb_core-signoff-10 |
+| static IR drop | 2% in isb_core, 1% from pads | isb_core 0.894% (VSS), 0.126% (VDD); chip 0.479% (VDD), 0.368% (VSS); `make ir-levels` passes (0.604%, 1.262%) | isb_core-signoff-10, isb_chip-signoff-10 |
+| DRC | clean | isb_core: passes (590 rules), with decap fill; isb_chip: passes (863 rules with the extra rules and density), isb_core as a black box on its own passing run | isb_core-signoff-10, isb_chip-signoff-10 |
+| LVS, antennas | clean | isb_core: LVS passes, no antenna net; isb_chip: LVS passes; with diodes credited only from the layer that joins them, four nets inside isb_core read 200.1 to 200.6 against 200, within the 10% that `make antenna-gds` allows | isb_core-signoff-10, isb_chip-signoff-10, isb_chip-antenna-2 |
+| process-monitor keep-out | 300 x 300 um at the southeast core corner, kept on all layers | no shape of the chip's GDS inside it on any of 57 layers (`make keepout-gds`) | GDS of isb_chip-signoff-10 |
+| scan chains | four, balanced, every chain shifts | four chains of 1,791 to 1,792 registers shift at slow and fast with the delays of sign-off's parasitics, no timing-check violation (131,294 limits) | `make scan-sim` on isb_core-signoff-10 |
+| per-bank report | delivered | runs/isb_core-banks.csv (`make bank-report`) and the table in the plan's verification section | isb_core-signoff-10 and isb_chip-signoff-10 |
 
 Figures marked as runs name the record under runs/.
 
@@ -137,71 +136,42 @@ both levels with coverage and mutants in CI; the four-state simulation; scan
 stitching; the timing model of `isb_core` with its forwarded clocks and shift
 arcs; the tree stage (gate buffers, fanout 8, matched htx spine, test-clock
 muxes kept single and without delay chains); global and detailed routing
-without overflow or violation; the ECO in two timing rounds and four last
-rounds (what routing broke, twice, then the htx DDR cells' structure 4 and
-their sizes); sign-off at both levels, SIGNOFF PASS in isb_core-signoff-9 and
-isb_chip-signoff-9 and in the release runs isb_core-release-2 and
-isb_chip-release-2; flat timing in both modes at both corners, the scan shift
-simulation of the final netlist, the IR split and utilization (`make
-flat-timing`, `make scan-sim`, `make ir-levels`, `make utilization`); the
-per-bank report; the chip's square die and its fill as cell arrays; unit tests
-that catch the mutants surviving at the chip's pins; the hand-off views
-(`make views`).
-
-Open: the tenth pass, the layout of NUM_EP 8 with the new link receiver, the
-chip's fill without the process-monitor keep-out and spi_mosi's delays against
-the falling sclk edge. Synthesis, placement and the tree ran at 4fe302d;
-global routing at NUM_EP 8 first overflowed in the bank channels near the
-central gap, and the router cleared that only with detours of several
-millimetres, which took core_clk to -10.37 ns. The same flow at NUM_EP 6
-routes at -1.78 ns. Before rerouting, the gap's south mouth asked 267,549 um of
-horizontal tracks at NUM_EP 8 against about 250,000, most of the increase
-from the register file's nets. With Metal3 and Metal5 keeping five points
-less for detailed routing (bad3619), global route clears without detours at
--2.25 ns (TNS -205.25 ns), and detailed routing ends with no violation and no
-antenna net (isb_core-route-10, runs/isb_core-grt-10.rst). The ninth pass's
-first four ECO rounds ran unchanged (runs/isb_core-eco-10.rst). The first came
-out at -4.237 ns once routed, because the repeaters it moved off the banks, by
-up to 805 um, were routed round them. After the second (-0.528 ns) and the
-two last-round scripts, 13 setup endpoints remain within 0.310 ns, with no slew
-or capacitance miss and hold at +0.156 ns. They are an SRAM read net routed
-long and a few host_rd paths. A new round of cell sizes alone
-(isb_core-eco-setup, flow/isb_core/setup_sizes.tcl) follows the fourth. It
-resized six cells and routed 11 nets again, and left no setup, hold, slew or
-capacitance miss: +0.082 ns at slow, hold +0.155 ns at slow and +0.070 ns at
-fast. The htx round of structure 4 followed (isb_core-eco5-10, +0.047 ns, no
-miss); the htx window of the result is not yet measured. The last htx round,
-final stages, chip and sign-off of the tenth pass have not run.
-A trial of the chip on the routed block before its ECO rounds
-(runs/isb_chip-trial-10.rst) found the NWell and pSD of isb_core's row-end
-fillers up to 0.24 um inside the keep-out. isb_core-final now cuts those rows
-back by one site (flow/isb_core/keepout_fillers.tcl), and `make keepout-gds`
-then passes on the trial chip's GDS.
+without overflow or violation; the ECO in two timing rounds, two last rounds,
+a sizing round and two htx rounds (structure 4 of the DDR cells and their
+sizes); the fillers beside the keep-out; sign-off at both levels, SIGNOFF PASS
+in isb_core-signoff-10 and isb_chip-signoff-10 and in the release runs
+isb_core-release-3 and isb_chip-release-3; flat timing in both modes at both
+corners, the scan shift simulation of the final netlist, the IR split and
+utilization (`make flat-timing`, `make scan-sim`, `make ir-levels`, `make
+utilization`); the per-bank report; the chip's square die and its fill as
+cell arrays outside the keep-out, checked on the GDS (`make keepout-gds`);
+unit tests that catch the mutants surviving at the chip's pins; the hand-off
+views (`make views`).
 
 Open, a row in signoff/pending: unit placement by regions, which this placer
 does not hold. Not done: one `make signoff` in a clean checkout has not run to
-its end since the seventh pass. The ECO rounds at the release's sources were
-made again and came out the same, but the machine was shut down during
-isb_core's sign-off of that rebuild, before the chip's stages and the
-project's checks; a second attempt, from an empty build folder on a slower
-machine, stopped at the first ECO round's two-hour limit, now 240 min; run
-again with that limit, the round was stopped unfinished at 139 min to hand in
-the work between runs (runs/rebuild.rst). From an empty build folder on that
-machine, `make signoff` would take an estimated ten hours, the first machine's
-stage times scaled by rebuild-2's; the stage stamps let it resume
-on a kept build folder. Release 1.0's figures stand on
-the runs named with them.
+its end since the seventh pass. On this 2.0 GHz machine of 15 cores the tenth
+pass's stages took about ten hours from synthesis to the project's checks,
+six of them in the ECO rounds (runs/isb_core-eco-10.rst), and the stage
+stamps let it resume on a kept build folder. An earlier rebuild of release
+1.0's sources made the same databases and ECO results, but none has reached
+the end (runs/rebuild.rst).
 
-### Release 1.0
+No ECO script of the ninth pass has become unneeded: every round of its chain
+runs in the tenth pass's `make isb_core-final`. Only the sizes of the last
+round changed; the ninth pass's sizes are those of flow/isb_core/htx_trim.tcl
+at c570fda.
 
-Release 1.0 is the commit that adds runs/release-1.0.rst, the record of
-`signoff run --release` at both levels: isb_core-release-2 on commit 42f2ba3
-and isb_chip-release-2 on commit e1f29a0, SIGNOFF PASS with 30 and 31 checks
-passed. Between the two
-commits only documents, the chip's rows of runs/signoff.csv and a project row
-of signoff/pending changed, and after e1f29a0 only documents and records. The
-RTL freeze commit is 8a75e7f. The layouts are
-those of the ninth pass (runs/isb_core-signoff-9.rst).
+### Release 2.0
+
+Release 2.0 is the commit that adds runs/release-2.0.rst, the record of
+`signoff run --release` at both levels on commit 5fe5a15:
+isb_core-release-3 and isb_chip-release-3, SIGNOFF PASS with 30 and 31 checks
+passed. The layouts are those of the tenth pass
+(runs/isb_core-signoff-10.rst). The RTL freeze commit is bd80040.
+
+Release 1.0 (runs/release-1.0.rst) was the ninth pass with NUM_EP 6, at the
+RTL freeze commit 8a75e7f.
 
 Known weaknesses:
 
@@ -224,7 +194,8 @@ Known weaknesses:
   scheduler's phase must count by one between ITPs. Sign-off's mutant check
   runs the chip testbench only, so its figures do not change.
 - At NUM_EP 8 sign-off's mutant draw left two more survivors (local
-  `make test` at 4fe302d). At `isb_core`, `!host_here` stuck at 1 in the
+  `make test` at 4fe302d; the same two in isb_core-signoff-10 and
+  isb_chip-signoff-10). At `isb_core`, `!host_here` stuck at 1 in the
   apply term of ring_mgr's context 7: the test reconfig moves every context
   while the host sends one of its frames and still passes on it. RELEASED is
   never 0 while the host holds a frame of that context, so the RELEASED term
@@ -298,16 +269,16 @@ Known weaknesses:
   and the tool drops an exception whose registers are replaced, so the
   register read's multicycle path is set on the scan netlist only (from the
   tree stage on); placement times that path with one cycle.
-- The htx window's margins are thin at slow: +0.017 ns setup and +0.011 ns
+- The htx window's margins are thin at slow: +0.007 ns setup and +0.019 ns
   hold at the chip pins through the timing view, which credits none of the
-  partition's shared clock path, against +0.092 / +0.093 ns in flat timing.
-  The cell sizes of the last round were chosen from estimates on the previous
-  round's extraction with scripts/htx_whatif.tcl, whose chip figures add each
-  output's offset between the two levels; they held to within 0.005 ns here,
-  but structure 4's own estimate had been 0.04 to 0.06 ns off, because nets
-  that an edit creates carry no wire in it. The window is met against the
-  per-edge budget of htx_window.sdc, not against the first symmetric
-  +/-0.25 ns, which it misses by design (-0.052 / -0.090 ns at slow).
+  partition's shared clock path, against +0.076 / +0.099 ns in flat timing
+  (isb_chip-signoff-10). The cell sizes of the last round were chosen from
+  estimates on the previous round's extraction with scripts/htx_whatif.tcl,
+  whose chip figures add each output's offset between the two levels. They
+  held to within 0.011 ns but on htx_mark[3], which came out 0.025 to 0.030 ns
+  later than estimated and is the worst output at the chip. The window is met
+  against the per-edge budget of htx_window.sdc, not against the first
+  symmetric +/-0.25 ns, which it misses by design.
 - The last two ECO rounds each repeat the hooks of the other's wrapper
   (eco_htx.tcl, eco_edit.tcl), the htx cells' supply loop repeats
   htx_eco.tcl's, and the make rules of the last rounds repeat one another
@@ -363,22 +334,18 @@ the twelve runs of `make test`. `make shift-crossings` lists the paths
 between test-mode trees in shift mode on the routed database.
 
 `make signoff` rebuilds both levels from the sources (synthesis, floorplan,
-placement, tree, routes, the ECO in two timing rounds and four last rounds,
-final, GDS, views, the chip) and runs `signoff`
+placement, tree, routes, the seven ECO rounds, final, GDS, views, the
+chip) and runs `signoff`
 on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
 checks one by one (flat timing at both corners and modes, the per-bank
 report, utilization, the IR split, the antennas of the chip's GDS and its
-keep-out, and `project-checks-bad` for their failing cases). On the current design, from an empty build folder, synthesis
-to global route of `isb_core` took about 15 min (4 threads), detailed route
-with its antenna rounds 24 min (8 threads), the ECO's first round 92 min of
-its then 120-minute limit and its second round 60 min (isb_core-signoff-7), the
-last rounds 21 and 14 min (isb_core-signoff-8) and the htx rounds about 20
-and 35 min, and the sign-off of `isb_core` 40 min and of the chip 52 min, most
-of each in the routing and DRC checks (isb_core-signoff-9,
-isb_chip-signoff-9). On a 2.0 GHz machine of the same kind the detailed route
-took 43 min and the ECO's first round ran past 120 min, so each ECO round's
-limit is now 240 min (runs/rebuild.rst).
+keep-out, and `project-checks-bad` for their failing cases). For the tenth
+pass, on a 2.0 GHz machine of 15 cores, the detailed route stage took 30 min
+(8 threads), the seven ECO rounds 91, 98, 42, 32, 24, 49 and about 25 min
+(runs/isb_core-eco-10.rst; each round's limit is 240 min), the sign-off of
+`isb_core` 43 min and of the chip 62 min, most of each in the routing and DRC
+checks, and the scan shift simulation 52 min (runs/isb_core-signoff-10.rst).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
