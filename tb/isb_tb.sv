@@ -3251,6 +3251,80 @@ module isb_tb;
     check_counters("after three boundaries close together");
 
     late_itp_cases();
+    skipped_boundary_cases();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // skipped boundary inside the checks of a natural one
+
+  // An ITP of count 0018h with delta 7491 gives phase 10,936, the last cycle
+  // of the even interval. Taken a few cycles after the natural boundary of
+  // 0017h, it generates the boundary of 0018h, and the natural one of 0019h
+  // follows a cycle later, so three boundaries fall inside one sweep of the
+  // checks and one back-channel word. Every context checks at even counts
+  // with an empty ring below its window, so the checks at 0018h set every
+  // flag. lead places the take in cycles after the word of 0017h.
+  localparam int SKIP_DELTA = 7491;
+
+  task automatic skipped_boundary(real lead);
+    int seen;
+    int values[$];
+    bit [31:0] flags;
+    realtime t_start;
+    realtime t_natural;
+    realtime t_sample;
+    if (bc_last_value != 16'h0019) begin
+      seen = bc_words;
+      while (bc_words == seen) begin
+        #1000;
+      end
+      #2000;
+    end
+    step_count(16'h0015);
+    t_start = $realtime;
+    while (bc_last_value != 16'h0016 || bc_last_time < t_start) begin
+      #1000;
+      if ($realtime - t_start > 2.0 * HOST_INTERVAL_NS) begin
+        fail("bench: no back-channel word 0016h");
+        return;
+      end
+    end
+    #1000;
+    reg_write(REG_JITTER_FLAGS, 32'hFFFF_FFFF);
+    reg_check(REG_JITTER_FLAGS, "JITTER_FLAGS cleared in interval 0016h");
+
+    t_natural = bc_last_time + 10937.0 * core_period;
+    t_sample = edge_after(t_natural + (lead - ITP_LATENCY) * core_period, 7.93, HOST_PERIOD);
+    itp_event(16'h0018, t_sample - (SKIP_DELTA + 0.5) * DELTA_UNIT, t_sample - HOST_PERIOD / 2.0);
+    seen = bc_words;
+    while ($realtime < t_natural + 20000.0) begin
+      #5;
+      if (bc_words != seen) begin
+        values.push_back(bc_last_value);
+        seen = bc_words;
+      end
+    end
+    reg_read(REG_JITTER_FLAGS, flags);
+    $display("ITP of count 0018h with phase %0d taken %0.1f cycles after word 0017h: words %p, JITTER_FLAGS %02h",
+             (SKIP_DELTA * 35) / 24 + ITP_LATENCY, (t_sample - t_natural) / core_period + ITP_LATENCY, values, flags);
+    if (values.size() != 3 || values[0] != 16'h0017 || values[1] != 16'h0018 || values[2] != 16'h0019) begin
+      fail($sformatf("back-channel words %p around a skipped boundary, expected 0017h, 0018h, 0019h", values));
+    end
+    if (flags[NUM_EP-1:0] != {NUM_EP{1'b1}}) begin
+      fail($sformatf("JITTER_FLAGS %02h after the checks at 0018h, expected every flag", flags));
+    end
+    reg_check(REG_JITTER_FLAGS, "JITTER_FLAGS after a skipped boundary");
+  endtask
+
+  task automatic skipped_boundary_cases();
+    for (int e = 0; e < NUM_EP; e++) begin
+      context_setup(e, 1024 * e, 512, 1, 1, 1, 16'h3FFF);
+    end
+    for (int i = 0; i < 8; i++) begin
+      skipped_boundary(0.5 + 0.5 * i);
+    end
+    reg_write(REG_JITTER_FLAGS, 32'hFFFF_FFFF);
+    check_counters("after the skipped boundaries");
   endtask
 
   // An ITP sampled 124.95 us into its interval (delta 7497) converts to a
@@ -3991,7 +4065,7 @@ module isb_tb;
     rng.state = 32'h2545_F491 ^ seed;
     case (test_name)
       "itp": watchdog_limit = 9.5e6;
-      "itp_intervals": watchdog_limit = 8.0e6;
+      "itp_intervals": watchdog_limit = 9.5e6;
       "host_cases": watchdog_limit = 2.0e6;
       "reconfig": watchdog_limit = 2.0e6;
       "spi": watchdog_limit = 3.0e6;
