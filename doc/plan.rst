@@ -432,7 +432,16 @@ bus-interval boundary at which the low ``n - 1`` bits of ``timer_count`` are 0.
 At each of its boundaries, natural or generated, each enabled endpoint's level
 is compared with its window, and a level below LOW or above HIGH pulses
 ``jitter_set[e]``. The checks run one endpoint per cycle after the boundary and
-share ``ring_mgr``'s query port with requests.
+share ``ring_mgr``'s query port with requests, so a sweep of all endpoints
+takes ``NUM_EP`` cycles and one more for each request in it. At each boundary
+the scheduler notes which endpoints are due, and up to two such sets wait
+behind a running sweep. That covers the worst case of one ITP, which can add
+two boundaries within a sweep (for example, a natural boundary of 0017h, a
+forward correction to 0018h 3 cycles later with a phase in the interval's last
+cycle, and the natural boundary of 0019h a cycle after that). ITPs are taken at
+least 27 core cycles apart, so a third can only wait when ITPs come that fast
+while requests slow the sweeps. Its due endpoints are then merged into the last
+waiting set, and each of them is still compared after the boundary.
 
 Requests come from ``hevt_rx``'s request FIFO one at a time (``ev_valid``,
 with the endpoint in ``ev_ep``). A request for endpoint ``e`` asks
@@ -505,9 +514,11 @@ core_rst_n is high, and ``bc_clk_phase`` is its value. ``bc_data`` and
 ``bc_ctl`` change only on core edges at which bc_clk falls, so the receiver has
 a whole bc_clk period around its rising edge. At each boundary ``bc_tx`` takes
 ``timer_count`` and sends 4 nibbles, low first, one per bc_clk cycle, with
-``bc_ctl`` high on the first. A word takes 8 core cycles. Because a generated
-boundary can follow a natural one closely, one word can wait behind the one
-being sent. The outputs are 0 when idle.
+``bc_ctl`` high on the first. A word takes 8 core cycles. One ITP can put a
+generated boundary and the natural one after it within the word of a natural
+boundary, so two words can wait behind the one being sent. All three are sent
+within 27 core cycles, before the next ITP can be taken. The outputs are 0
+when idle.
 
 Clocks, resets and modes
 ------------------------

@@ -55,12 +55,10 @@ module scheduler #(
     localparam PAD = 16 - NUM_EP;
 
     // configuration, padded to 16 endpoints
-    wire [63:0]  all_interval;
     wire [63:0]  all_burst;
     wire [223:0] all_low;
     wire [223:0] all_high;
 
-    assign all_interval = {{(PAD*4){1'b0}}, cfg_interval};
     assign all_burst = {{(PAD*4){1'b0}}, cfg_burst};
     assign all_low = {{(PAD*14){1'b0}}, cfg_window_low};
     assign all_high = {{(PAD*14){1'b0}}, cfg_window_high};
@@ -103,11 +101,9 @@ module scheduler #(
     assign release_frames = burst;
 
     // query port, requests first
-    reg        sweep_active;
-    reg [3:0]  sweep_ep;
-    reg [15:0] sweep_count;
-    reg        sweep_queued;
-    reg [15:0] queued_count;
+    reg              sweep_active;
+    reg [3:0]        sweep_ep;
+    reg [NUM_EP-1:0] sweep_due;
 
     wire request_turn;
     wire check_go;
@@ -277,17 +273,26 @@ module scheduler #(
         end
     end
 
+    // endpoints due at the count
+    wire [NUM_EP-1:0] boundary_due;
+
+    genvar e;
+    generate
+        for (e = 0; e < NUM_EP; e = e + 1) begin : due
+            wire [15:0] mask = (16'd1 << cfg_interval[4*e +: 4]) - 16'd1;
+            assign boundary_due[e] = ((timer_count & mask) == 16'd0);
+        end
+    endgenerate
+
     // jitter windows
     // The query answer is registered before the compare, because the query
     // port's select already follows gr_ready from host_rd in the same cycle.
-    wire [3:0]  check_interval;
-    wire [15:0] check_mask;
+    wire [15:0] sweep_due_all;
     wire        check_due;
     wire        sweep_last;
 
-    assign check_interval = all_interval[4*sweep_ep +: 4];
-    assign check_mask = (16'd1 << check_interval) - 16'd1;
-    assign check_due = ((sweep_count & check_mask) == 16'd0);
+    assign sweep_due_all = {{PAD{1'b0}}, sweep_due};
+    assign check_due = sweep_due_all[sweep_ep];
     assign sweep_last = check_go && (sweep_ep == (NUM_EP - 1));
 
     reg        compare_valid;
@@ -324,42 +329,54 @@ module scheduler #(
         end
     end
 
-    // A boundary that comes while a sweep runs waits in one queue slot. Two
-    // boundaries within one sweep cannot happen, since only an ITP right
-    // after a natural boundary makes a second one.
+    // Boundaries that come while a sweep runs wait in two entries, each the
+    // set of endpoints due at its count. A sweep takes NUM_EP cycles and one
+    // more for each request that takes the query port, and ITPs are taken at
+    // least 27 core cycles apart, so one ITP adds at most two boundaries
+    // behind a sweep (its generated one and the natural one right after it).
+    // A third can only wait when ITPs at that limit meet sweeps slowed by
+    // requests, and then its due endpoints are merged into the last entry, so
+    // every endpoint due at a boundary is still compared after it.
+    reg [1:0]        queue_valid;
+    reg [NUM_EP-1:0] queue_first;
+    reg [NUM_EP-1:0] queue_second;
+
+    wire             sweep_start;
+    wire             pop;
+    wire             push;
+    wire [1:0]       kept_valid;
+    wire [NUM_EP-1:0] kept_first;
+
+    assign sweep_start = boundary && (!sweep_active || (sweep_last && !queue_valid[0]));
+    assign pop = sweep_last && queue_valid[0];
+    assign push = boundary && !sweep_start;
+    assign kept_valid = pop ? {1'b0, queue_valid[1]} : queue_valid;
+    assign kept_first = pop ? queue_second : queue_first;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
             sweep_ep <= 4'd0;
-            sweep_count <= 16'd0;
-            sweep_queued <= 1'b0;
-            queued_count <= 16'd0;
+            sweep_due <= {NUM_EP{1'b0}};
+            queue_valid <= 2'b00;
+            queue_first <= {NUM_EP{1'b0}};
+            queue_second <= {NUM_EP{1'b0}};
         end else begin
-            if (sweep_last) begin
+            if (sweep_start || pop) begin
+                sweep_active <= 1'b1;
                 sweep_ep <= 4'd0;
-                if (sweep_queued) begin
-                    sweep_count <= queued_count;
-                end else if (boundary) begin
-                    sweep_count <= timer_count;
-                end else begin
-                    sweep_active <= 1'b0;
-                end
-                sweep_queued <= sweep_queued && boundary;
-                if (sweep_queued && boundary) begin
-                    queued_count <= timer_count;
-                end
-            end else begin
-                if (check_go) begin
-                    sweep_ep <= sweep_ep + 4'd1;
-                end
-                if (boundary && !sweep_active) begin
-                    sweep_active <= 1'b1;
-                    sweep_ep <= 4'd0;
-                    sweep_count <= timer_count;
-                end else if (boundary) begin
-                    sweep_queued <= 1'b1;
-                    queued_count <= timer_count;
-                end
+                sweep_due <= pop ? queue_first : boundary_due;
+            end else if (sweep_last) begin
+                sweep_active <= 1'b0;
+                sweep_ep <= 4'd0;
+            end else if (check_go) begin
+                sweep_ep <= sweep_ep + 4'd1;
+            end
+
+            queue_valid <= kept_valid | {push && kept_valid[0], push && !kept_valid[0]};
+            queue_first <= (push && !kept_valid[0]) ? boundary_due : kept_first;
+            if (push && kept_valid[0]) begin
+                queue_second <= (kept_valid[1] ? queue_second : {NUM_EP{1'b0}}) | boundary_due;
             end
         end
     end

@@ -423,10 +423,10 @@ module scheduler_tb;
                 long_counts.push_back(long_count);
             end
         end
-        if (rst_n && dut_long.sweep_last && dut_long.sweep_queued && dut_long.boundary) begin
+        if (rst_n && dut_long.sweep_last && dut_long.queue_valid[0] && dut_long.boundary) begin
             queued_at_last = queued_at_last + 1;
         end
-        if (rst_n && dut_long.sweep_active && !dut_long.sweep_last && dut_long.sweep_queued && dut_long.boundary) begin
+        if (rst_n && dut_long.sweep_active && !dut_long.sweep_last && dut_long.queue_valid[0] && dut_long.boundary) begin
             queued_in_sweep = queued_in_sweep + 1;
         end
     end
@@ -700,52 +700,53 @@ module scheduler_tb;
         // cycles. The third comes in the last cycle of the first sweep while
         // the second waits in the queue, and each count must still get its
         // checks. With the first count at 2 mod 4, only the third flags ep2.
-        // With +sweep_overlap the delta is one more, so the third boundary
-        // comes a cycle before the sweep ends and finds the queue slot full.
-        // The scheduler does not handle that yet, so this variant is kept
-        // out of the regular run (make probe-sweep-overlap).
-        sweep_overlap = $test$plusargs("sweep_overlap");
-        do begin
-            wait_boundaries(1);
-        end while (long_count[1:0] != 2'd1);
-        repeat (30) @(posedge clk);
-        for (int e = 0; e < NUM_EP; e++) begin
-            long_pulses[e] = 0;
-        end
-        long_counts.delete();
-        queued_before = sweep_overlap ? queued_in_sweep : queued_at_last;
-        long_collect = 1'b1;
-        send_itp(1'b1, 14'd1, sweep_overlap ? 13'd7490 : 13'd7489, 0, 1'b1);
-        repeat (60) @(posedge clk);
-        long_collect = 1'b0;
-        if (sweep_overlap) begin
-            if (queued_in_sweep != queued_before + 1) begin
-                fail("no boundary inside a sweep with another queued");
-            end
-        end else if (queued_at_last != queued_before + 1) begin
-            fail("no boundary in the last cycle of a sweep with another queued");
-        end
-        if (long_counts.size() != 3) begin
-            fail($sformatf("%0d boundaries around the late forward correction, expected 3", long_counts.size()));
-        end else begin
-            for (int i = 1; i < 3; i++) begin
-                if (long_counts[i] != long_counts[0] + i) begin
-                    fail($sformatf("boundary counts %h %h %h", long_counts[0], long_counts[1], long_counts[2]));
-                end
-            end
+        // With the delta one more, the third boundary comes a cycle before
+        // the sweep ends and waits behind the second. The regular run does
+        // both, and +sweep_overlap only the second (make probe-sweep-overlap).
+        for (int variant = $test$plusargs("sweep_overlap") ? 1 : 0; variant < 2; variant++) begin
+            sweep_overlap = (variant == 1);
+            do begin
+                wait_boundaries(1);
+            end while (long_count[1:0] != 2'd1);
+            repeat (30) @(posedge clk);
             for (int e = 0; e < NUM_EP; e++) begin
-                integer expected;
-                expected = 0;
-                for (int i = 0; i < 3; i++) begin
-                    expected += model_enabled[e] && outside(e) && due_at(e, long_counts[i]);
-                end
-                if (long_pulses[e] != expected) begin
-                    fail($sformatf("ep%0d: %0d jitter flags for counts %h to %h, expected %0d",
-                                   e, long_pulses[e], long_counts[0], long_counts[2], expected));
-                end
+                long_pulses[e] = 0;
             end
-            if (long_pulses[2] != 1) begin
-                fail("no ep2 jitter flag at the count divisible by 4");
+            long_counts.delete();
+            queued_before = sweep_overlap ? queued_in_sweep : queued_at_last;
+            long_collect = 1'b1;
+            send_itp(1'b1, 14'd1, sweep_overlap ? 13'd7490 : 13'd7489, 0, 1'b1);
+            repeat (60) @(posedge clk);
+            long_collect = 1'b0;
+            if (sweep_overlap) begin
+                if (queued_in_sweep != queued_before + 1) begin
+                    fail("no boundary inside a sweep with another queued");
+                end
+            end else if (queued_at_last != queued_before + 1) begin
+                fail("no boundary in the last cycle of a sweep with another queued");
+            end
+            if (long_counts.size() != 3) begin
+                fail($sformatf("%0d boundaries around the late forward correction, expected 3", long_counts.size()));
+            end else begin
+                for (int i = 1; i < 3; i++) begin
+                    if (long_counts[i] != long_counts[0] + i) begin
+                        fail($sformatf("boundary counts %h %h %h", long_counts[0], long_counts[1], long_counts[2]));
+                    end
+                end
+                for (int e = 0; e < NUM_EP; e++) begin
+                    integer expected;
+                    expected = 0;
+                    for (int i = 0; i < 3; i++) begin
+                        expected += model_enabled[e] && outside(e) && due_at(e, long_counts[i]);
+                    end
+                    if (long_pulses[e] != expected) begin
+                        fail($sformatf("ep%0d: %0d jitter flags for counts %h to %h, expected %0d",
+                                       e, long_pulses[e], long_counts[0], long_counts[2], expected));
+                    end
+                end
+                if (long_pulses[2] != 1) begin
+                    fail("no ep2 jitter flag at the count divisible by 4");
+                end
             end
         end
 
