@@ -411,6 +411,8 @@ module scheduler_tb;
     logic [15:0] long_counts [$];
     integer      queued_at_last = 0;
     integer      queued_in_sweep = 0;
+    integer      merged = 0;
+    logic [15:0] merged_count = 16'd0;
 
     always @(posedge clk) begin
         if (rst_n && long_collect) begin
@@ -428,6 +430,10 @@ module scheduler_tb;
         end
         if (rst_n && dut_long.sweep_active && !dut_long.sweep_last && dut_long.queue_valid[0] && dut_long.boundary) begin
             queued_in_sweep = queued_in_sweep + 1;
+        end
+        if (rst_n && dut_long.push && dut_long.kept_valid[1]) begin
+            merged = merged + 1;
+            merged_count = long_count;
         end
     end
 
@@ -551,12 +557,172 @@ module scheduler_tb;
         end
     endtask
 
+    integer      queued_before;
+    bit          sweep_overlap;
+
+    // A forward correction three cycles after a natural boundary, with its
+    // phase 4 short of the interval's end, makes three boundaries in 9
+    // cycles. The third comes in the last cycle of the first sweep while
+    // the second waits in the queue, and each count must still get its
+    // checks. With the first count at 2 mod 4, only the third flags ep2.
+    // With the delta one more, the third boundary comes a cycle before
+    // the sweep ends and waits behind the second. The regular run does
+    // both, and +sweep_overlap only the second (make probe-sweep-overlap).
+    task automatic overlap_cases();
+    for (int variant = $test$plusargs("sweep_overlap") ? 1 : 0; variant < 2; variant++) begin
+        sweep_overlap = (variant == 1);
+        do begin
+            wait_boundaries(1);
+        end while (long_count[1:0] != 2'd1);
+        repeat (30) @(posedge clk);
+        for (int e = 0; e < NUM_EP; e++) begin
+            long_pulses[e] = 0;
+        end
+        long_counts.delete();
+        queued_before = sweep_overlap ? queued_in_sweep : queued_at_last;
+        long_collect = 1'b1;
+        send_itp(1'b1, 14'd1, sweep_overlap ? 13'd7490 : 13'd7489, 0, 1'b1);
+        repeat (60) @(posedge clk);
+        long_collect = 1'b0;
+        if (sweep_overlap) begin
+            if (queued_in_sweep != queued_before + 1) begin
+                fail("no boundary inside a sweep with another queued");
+            end
+        end else if (queued_at_last != queued_before + 1) begin
+            fail("no boundary in the last cycle of a sweep with another queued");
+        end
+        if (long_counts.size() != 3) begin
+            fail($sformatf("%0d boundaries around the late forward correction, expected 3", long_counts.size()));
+        end else begin
+            for (int i = 1; i < 3; i++) begin
+                if (long_counts[i] != long_counts[0] + i) begin
+                    fail($sformatf("boundary counts %h %h %h", long_counts[0], long_counts[1], long_counts[2]));
+                end
+            end
+            for (int e = 0; e < NUM_EP; e++) begin
+                integer expected;
+                expected = 0;
+                for (int i = 0; i < 3; i++) begin
+                    expected += model_enabled[e] && outside(e) && due_at(e, long_counts[i]);
+                end
+                if (long_pulses[e] != expected) begin
+                    fail($sformatf("ep%0d: %0d jitter flags for counts %h to %h, expected %0d",
+                                   e, long_pulses[e], long_counts[0], long_counts[2], expected));
+                end
+            end
+            if (long_pulses[2] != 1) begin
+                fail("no ep2 jitter flag at the count divisible by 4");
+            end
+        end
+    end
+    endtask
+
+    bit          merge_requests_on = 1'b0;
+    integer      merge_before;
+    integer      merge_grants;
+    integer      merge_zero_grants;
+    integer      merge_zero_pulses;
+    logic [15:0] merge_first;
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            if (merge_requests_on) begin
+                send_request(4'd9);
+            end
+        end
+    end
+
+    // Two forward corrections, each with its phase in the interval's last
+    // cycle, while requests hold up the sweeps. The first comes 3 cycles
+    // after a natural boundary of odd count N and makes N + 1 and N + 2.
+    // The second comes once the back channel has only N + 2 left to send
+    // and makes N + 5 and N + 6, and N + 6 finds two sets waiting, so it is
+    // merged into the one of N + 5. The merged sweep must check each
+    // endpoint due at either count once.
+    task automatic merge_case();
+        do begin
+            wait_boundaries(1);
+        end while (long_count[0] != 1'b0);
+        repeat (30) @(posedge clk);
+        for (int e = 0; e < NUM_EP; e++) begin
+            long_pulses[e] = 0;
+        end
+        long_counts.delete();
+        merge_before = merged;
+        merge_grants = grants;
+        merge_zero_grants = zero_grants;
+        merge_zero_pulses = zero_pulses;
+        long_collect = 1'b1;
+        @(negedge clk);
+        while (long_phase != LONG_EVEN - 40) begin
+            @(negedge clk);
+        end
+        merge_requests_on = 1'b1;
+        while (long_phase != 14'd0) begin
+            @(negedge clk);
+        end
+        merge_first = long_count;
+        itp_valid = 1'b1;
+        itp_data = {13'd7491, long_count[13:0] + 14'd1};
+        @(negedge clk);
+        itp_valid = 1'b0;
+        while (long_count != merge_first + 16'd2 || long_bc.wait_valid != 2'b00) begin
+            @(negedge clk);
+        end
+        itp_valid = 1'b1;
+        itp_data = {13'd7491, long_count[13:0] + 14'd3};
+        @(negedge clk);
+        itp_valid = 1'b0;
+        repeat (80) @(posedge clk);
+        merge_requests_on = 1'b0;
+        repeat (20) @(posedge clk);
+        long_collect = 1'b0;
+
+        // the grant counts below start from the ones before these requests
+        grants = merge_grants;
+        zero_grants = merge_zero_grants;
+        zero_pulses = merge_zero_pulses;
+
+        if (merged != merge_before + 1 || merged_count != merge_first + 16'd6) begin
+            fail($sformatf("%0d merges, the last at count %h, expected one at %h", merged - merge_before,
+                           merged_count, merge_first + 16'd6));
+        end
+        if (long_counts.size() != 5) begin
+            fail($sformatf("%0d boundaries around two late forward corrections, expected 5", long_counts.size()));
+        end
+        for (int e = 0; e < NUM_EP; e++) begin
+            integer expected;
+            expected = 0;
+            for (int i = 0; i < 3; i++) begin
+                expected += model_enabled[e] && outside(e) && due_at(e, merge_first + i);
+            end
+            expected += model_enabled[e] && outside(e) && (due_at(e, merge_first + 16'd5) || due_at(e, merge_first + 16'd6));
+            if (long_pulses[e] != expected) begin
+                fail($sformatf("ep%0d: %0d jitter flags for counts %h to %h with one merge, expected %0d",
+                               e, long_pulses[e], merge_first, merge_first + 16'd6, expected));
+            end
+        end
+    endtask
+
+    // The late-correction cases run in a process of their own, which keeps
+    // the main sequence small enough for the simulator's code splitting.
+    event late_cases_go;
+    event late_cases_done;
+
+    initial begin
+        forever begin
+            @(late_cases_go);
+            overlap_cases();
+            merge_case();
+            -> late_cases_done;
+        end
+    end
+
     // main sequence
     integer missed_before;
     integer boundaries_before;
     integer pulses_before;
-    integer queued_before;
-    bit     sweep_overlap;
     logic [15:0] count_before;
 
     initial begin
@@ -695,60 +861,8 @@ module scheduler_tb;
         if (!itp_boundary_pulse) fail("no generated boundary after a natural one");
         if (itp_count_after != count_before + 16'd1) fail("count after generated boundary");
 
-        // A forward correction three cycles after a natural boundary, with its
-        // phase 4 short of the interval's end, makes three boundaries in 9
-        // cycles. The third comes in the last cycle of the first sweep while
-        // the second waits in the queue, and each count must still get its
-        // checks. With the first count at 2 mod 4, only the third flags ep2.
-        // With the delta one more, the third boundary comes a cycle before
-        // the sweep ends and waits behind the second. The regular run does
-        // both, and +sweep_overlap only the second (make probe-sweep-overlap).
-        for (int variant = $test$plusargs("sweep_overlap") ? 1 : 0; variant < 2; variant++) begin
-            sweep_overlap = (variant == 1);
-            do begin
-                wait_boundaries(1);
-            end while (long_count[1:0] != 2'd1);
-            repeat (30) @(posedge clk);
-            for (int e = 0; e < NUM_EP; e++) begin
-                long_pulses[e] = 0;
-            end
-            long_counts.delete();
-            queued_before = sweep_overlap ? queued_in_sweep : queued_at_last;
-            long_collect = 1'b1;
-            send_itp(1'b1, 14'd1, sweep_overlap ? 13'd7490 : 13'd7489, 0, 1'b1);
-            repeat (60) @(posedge clk);
-            long_collect = 1'b0;
-            if (sweep_overlap) begin
-                if (queued_in_sweep != queued_before + 1) begin
-                    fail("no boundary inside a sweep with another queued");
-                end
-            end else if (queued_at_last != queued_before + 1) begin
-                fail("no boundary in the last cycle of a sweep with another queued");
-            end
-            if (long_counts.size() != 3) begin
-                fail($sformatf("%0d boundaries around the late forward correction, expected 3", long_counts.size()));
-            end else begin
-                for (int i = 1; i < 3; i++) begin
-                    if (long_counts[i] != long_counts[0] + i) begin
-                        fail($sformatf("boundary counts %h %h %h", long_counts[0], long_counts[1], long_counts[2]));
-                    end
-                end
-                for (int e = 0; e < NUM_EP; e++) begin
-                    integer expected;
-                    expected = 0;
-                    for (int i = 0; i < 3; i++) begin
-                        expected += model_enabled[e] && outside(e) && due_at(e, long_counts[i]);
-                    end
-                    if (long_pulses[e] != expected) begin
-                        fail($sformatf("ep%0d: %0d jitter flags for counts %h to %h, expected %0d",
-                                       e, long_pulses[e], long_counts[0], long_counts[2], expected));
-                    end
-                end
-                if (long_pulses[2] != 1) begin
-                    fail("no ep2 jitter flag at the count divisible by 4");
-                end
-            end
-        end
+        -> late_cases_go;
+        @(late_cases_done);
 
         // relock
         itp_with_error(13'd200, 1, 0);
