@@ -2147,6 +2147,121 @@ module isb_tb;
     wait_host_idle();
     check_counters("at the end");
     check_contexts("at the end");
+
+    // failing and good frames alternating at the full link rate
+    link_pair_case("8 start words, each before a 1-byte frame", 8, 0, 1, 3);
+    link_pair_case("64 two-word frames, each before a 1-byte frame", 64, 1, 1, 0);
+    link_pair_case("64 start words, each before an 8-byte frame", 64, 0, 8, 0);
+
+    // link reset just after a failed frame's close
+    link_cut_after_close_case(60.0, 2.5, 17);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // link errors at the full link rate
+
+  localparam bit [31:0] PAIR_HEADER = 32'h0000_1064;
+  localparam int PAIR_EP = 1;
+  localparam int PAIR_TAIL_LENGTH = 20;
+
+  // Sends pairs of a failing frame of PAIR_HEADER (a start word alone, or a
+  // start and an end word) and a good frame of good_length bytes, then
+  // tail_frames good frames, every word in the lrx_clk cycle after the one
+  // before. Every failing frame must be counted once and every good one stored.
+  task automatic link_pair_case(string what, int pairs, bit with_end, int good_length, int tail_frames);
+    bit [31:0] value;
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    int first_tag;
+    int last_tag;
+    int tag;
+    int words;
+    realtime span;
+
+    // empty ring after rst_n
+    chip_reset();
+    #200;
+    context_setup(PAIR_EP, 0, 16'h1000, 0, 1);
+    reg_read(REG_FRAME_ERRORS, errors_before);
+
+    // words, queued at once
+    first_tag = link_next_tag;
+    for (int p = 0; p < pairs; p++) begin
+      tag = link_next_tag++;
+      link_push(CODE_START, CODE_START, PAIR_HEADER, tag, PAIR_EP, 0);
+      if (with_end) begin
+        link_push(CODE_END, CODE_END, random32(), tag, PAIR_EP, 0);
+      end
+      last_tag = link_frame_next(PAIR_EP, good_length);
+    end
+    for (int f = 0; f < tail_frames; f++) begin
+      last_tag = link_frame_next(PAIR_EP, PAIR_TAIL_LENGTH);
+    end
+    words = pairs * ((with_end ? 2 : 1) + (good_length + 3) / 4 + 2) + tail_frames * ((PAIR_TAIL_LENGTH + 3) / 4 + 2);
+    wait_link_drained();
+    span = tag_end_time[last_tag] - tag_start_time[first_tag];
+    if (span < words * LINK_PERIOD - 0.01 || span > words * LINK_PERIOD + 0.01) begin
+      fail($sformatf("bench: %s took %0.1f ns on the link for %0d words", what, span, words));
+    end
+
+    // counts
+    reg_read(REG_FRAME_ERRORS, errors_after);
+    reg_read(REG_CTX_STATUS + 7'(4 * PAIR_EP), value);
+    $display("%s: FRAME_ERRORS +%0d, READY %0d, fill %0d words", what, errors_after - errors_before, value[29:16],
+             value[13:0]);
+    if (errors_after - errors_before != pairs) begin
+      fail($sformatf("%s: FRAME_ERRORS rose by %0d, expected %0d", what, errors_after - errors_before, pairs));
+    end
+    if (value[29:16] != pairs + tail_frames) begin
+      fail($sformatf("%s: READY is %0d, expected %0d", what, value[29:16], pairs + tail_frames));
+    end
+    check_counters({"after ", what});
+    check_contexts({"after ", what});
+  endtask
+
+  // A frame of length 100 that brings 12 payload words before its end word,
+  // then CONTROL = 1 whose last sclk edge lands offset ns after the end word
+  // left the pins. The steps sweep the link reset across the close of the
+  // frame and the abort of its open, and the frame must be counted once,
+  // as a frame error or as a cut frame.
+  task automatic link_cut_after_close_case(real first_offset, real step, int count);
+    bit [31:0] errors_before;
+    bit [31:0] cut_before;
+    bit [31:0] errors_after;
+    bit [31:0] cut_after;
+    realtime t_start;
+    realtime t_end;
+    realtime t_write;
+
+    chip_reset();
+    #200;
+    context_setup(PAIR_EP, 0, 16'h1000, 0, 1);
+    for (int i = 0; i < count; i++) begin
+      reg_read(REG_FRAME_ERRORS, errors_before);
+      reg_read(REG_CUT_FRAMES, cut_before);
+      t_start = edge_after($realtime + 3000.0, 3.71, LINK_PERIOD);
+      t_end = t_start + 13 * LINK_PERIOD;
+      t_write = t_end + first_offset + step * i;
+      void'(link_frame(PAIR_EP, tx_seq[PAIR_EP], 100, t_start - 1.0, 0, -13));
+      tx_seq[PAIR_EP] = (tx_seq[PAIR_EP] + 1) % 4096;
+      reg_write(REG_CONTROL, 1, t_write - SPI_WRITE_SPAN);
+      reg_write(REG_CONTROL, 0);
+      reg_read(REG_FRAME_ERRORS, errors_after);
+      reg_read(REG_CUT_FRAMES, cut_after);
+      $display("SWEEP link reset %0.1f ns after the end word at the pins: FRAME_ERRORS +%0d, CUT_FRAMES +%0d",
+               t_write - t_end, errors_after - errors_before, cut_after - cut_before);
+      if ((errors_after - errors_before) + (cut_after - cut_before) != 1) begin
+        fail($sformatf("a frame failed %0.1f ns before a link reset is counted %0d times, expected once",
+                       t_write - t_end, (errors_after - errors_before) + (cut_after - cut_before)));
+      end
+      model.frame_errors = errors_after;
+      model.cut_frames = cut_after;
+      reg_check(REG_CTX_STATUS + 7'(4 * PAIR_EP), "CTX_STATUS(1) after a link reset at a failed frame");
+    end
+    void'(link_frame_next(PAIR_EP, 40));
+    wait_link_drained();
+    check_counters("after the link resets at failed frames");
+    check_contexts("after the link resets at failed frames");
   endtask
 
   // ---------------------------------------------------------------------
@@ -3994,6 +4109,7 @@ module isb_tb;
       "itp_intervals": watchdog_limit = 8.0e6;
       "host_cases": watchdog_limit = 2.0e6;
       "reconfig": watchdog_limit = 2.0e6;
+      "link_errors": watchdog_limit = 2.0e6;
       "spi": watchdog_limit = 3.0e6;
       default: watchdog_limit = 1.0e6;
     endcase
