@@ -241,7 +241,7 @@ applies in the order of the table.
      - FRAME_ERRORS
    * - CRC mismatch
      - CRC_ERRORS
-   * - too little free space in the ring (checked at the header)
+   * - too little free space in the ring (checked at the first payload word)
      - OVERFLOW_DROPS
 
 A stray payload or end word, or a word with mixed codes, outside a frame is

@@ -145,10 +145,10 @@ reach 12.
 
 The data path runs west to east. ``lrx_capture`` takes both halves of each link
 word at the west pads and ``lrx_fifo`` brings the words into core_clk.
-``frame_rx`` checks each frame, asks ``ring_mgr`` for room at its header, and
-writes the frame into its ring as a descriptor word followed by the payload
-words through the W port. A frame that passes its CRC is committed, and only
-then can the scheduler release it. A request from the controller names an
+``frame_rx`` checks each frame, asks ``ring_mgr`` for room at its first
+payload word, and writes the frame into its ring as a descriptor word followed
+by the payload words through the W port. A frame that passes its CRC is
+committed, and only then can the scheduler release it. A request from the controller names an
 endpoint. The scheduler grants it when the ring holds a whole burst of frames,
 and ``host_rd`` then reads the burst through the R port and pushes the words
 into ``htx_fifo``, which ``htx_ddr`` sends on the host bus. Any other request
@@ -1516,7 +1516,7 @@ bus.
      - stimulus and check
      - covered by
    * - 1
-     - link reset one or two cycles after a header whose open is unanswered;
+     - link reset swept in steps of about 15 ns across the open of a frame;
        the next frame to that endpoint is stored and a CTX_BASE write applies
      - chip run ring_cases
    * - 2

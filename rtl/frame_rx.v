@@ -1,15 +1,16 @@
 // Frame receiver. Link words from lrx_fifo are parsed into frames, checked
-// (header, word count, CRC-32) and packed two to a 64-bit buffer word. At a
-// good header we ask ring_mgr to open the frame, queue its payload words for
-// the W port, and write the descriptor last, once the end word has brought
-// the CRC. A frame is committed or aborted only after all its writes have left
-// through the W port, and the next start word is taken meanwhile, so that its
-// open goes out in the cycle of that commit or abort.
+// (header, word count, CRC-32) and packed two to a 64-bit buffer word. When a
+// frame with a good header brings its first payload word we ask ring_mgr to
+// open it, queue its payload words for the W port, and write the descriptor
+// last, once the end word has brought the CRC. A frame is committed or aborted
+// only after all its writes have left through the W port. The next start word
+// is taken meanwhile and its first payload word in the cycle of that commit or
+// abort, so that its open goes out in that cycle.
 //
 // The link cannot be held, so a frame that fails its header, length or code
-// checks is counted and left at once. Its open, if still outstanding, becomes
-// an orphan that is aborted or forgotten when ring_mgr answers, and the next
-// frame's open waits for that while its start and end words are still taken.
+// checks is left at once. Its open, if still outstanding, becomes an orphan
+// that is aborted or forgotten when ring_mgr answers, and the next frame's
+// open waits for that while its payload words are queued.
 module frame_rx #(
     parameter NUM_EP = 8
 ) (
@@ -88,6 +89,7 @@ module frame_rx #(
     reg        opening;
     reg        granted;
     reg        orphan;
+    reg        orphan_owed;
     reg        refused_room;
     reg [13:0] ring_base;
     reg [13:0] ring_size;
@@ -120,9 +122,12 @@ module frame_rx #(
     assign is_payload = !mixed && (code == CODE_PAYLOAD);
     assign is_end = !mixed && (code == CODE_END);
 
-    // While a frame closes only the next start word is taken. Payload waits
-    // while its frame's open has not gone out, since it could not be written.
-    wire payload_wait;
+    // While a frame closes only the next start word is taken, and in the
+    // cycle that it ends also a payload word of the next frame. An end word
+    // waits for its frame's open to go out, so that a close always finds its
+    // open answered or on the way.
+    wire finishing;
+    wire end_wait;
     wire take;
     wire take_start;
     wire start_inside;
@@ -131,8 +136,10 @@ module frame_rx #(
     wire take_stray;
     wire close_start;
 
-    assign payload_wait = open_deferred && !frame_bad && is_payload;
-    assign take = word_valid && (closing ? (is_start && !in_frame) : ((queue_count != 3'd4) && !payload_wait));
+    assign end_wait = open_deferred && !frame_bad && is_end && (payload_count != 9'd0);
+    assign take = word_valid && ((closing && !finishing) ? (is_start && !in_frame) :
+                                 closing ? ((is_start && !in_frame) || (is_payload && in_frame)) :
+                                 ((queue_count != 3'd4) && !end_wait));
     assign in_ready = !word_valid || take;
     assign take_start = take && is_start;
     assign start_inside = take_start && in_frame;
@@ -163,7 +170,7 @@ module frame_rx #(
     wire        own_open;
 
     assign own_open = (opening || granted) && !orphan;
-    assign writable = !frame_bad && own_open && (payload_count != expected_words);
+    assign writable = !frame_bad && (own_open || open_deferred) && (payload_count != expected_words);
     assign last_payload = (payload_count == expected_words - 9'd1);
     assign last_mask = (frame_length[1:0] == 2'd1) ? 32'h000000FF :
                        (frame_length[1:0] == 2'd2) ? 32'h0000FFFF :
@@ -215,8 +222,8 @@ module frame_rx #(
     wire finish;
     wire grant_now;
     wire flush_refused;
+    wire flush_own;
     wire busy_after;
-    wire start_issue;
     wire open_issue;
 
     // The descriptor is the last write of a good frame, so the commit is
@@ -227,28 +234,35 @@ module frame_rx #(
     assign finish_abort = flush_abort && !w_req_valid;
     assign finish_drop = closing && !opening && !granted;
     assign finish = finish_commit || finish_abort || finish_drop;
+    assign finishing = finish;
     assign grant_now = opening && open_ack && open_ok;
     assign flush_refused = opening && open_ack && !open_ok;
+    assign flush_own = flush_refused && !orphan;
 
-    // A frame that fails at its close is dropped at once.
+    // A frame that fails at its close is dropped at once. If ring_mgr holds
+    // its open by then, it is counted with the abort instead, because a link
+    // reset before the abort counts it as a cut frame.
     wire close_error;
     wire drop_now;
     wire new_orphan;
     wire orphan_abort;
     wire orphan_done;
+    wire held_now;
 
     assign close_error = start_inside || frame_bad || count_bad;
     assign drop_now = close_start && close_error;
     assign new_orphan = drop_now && own_open && !flush_refused;
-    assign orphan_abort = orphan && granted && !w_req_valid;
+    assign held_now = granted || grant_now;
+    assign orphan_abort = orphan && held_now && !w_req_valid;
     assign orphan_done = orphan_abort || (orphan && flush_refused);
 
-    // A start taken while another frame closes, or while an orphan waits,
+    // A frame opens at its first payload word, so that a start word alone
+    // costs ring_mgr nothing. If another frame closes or an orphan waits, it
     // opens in the cycle of that commit or abort. ring_mgr evaluates the open
     // a cycle later, by which time the commit has moved the ring's pointers.
     assign busy_after = (closing && !finish) || (orphan && !orphan_done) || new_orphan;
-    assign start_issue = take_start && header_ok && !busy_after;
-    assign open_issue = start_issue || (open_deferred && !drop_now && !busy_after);
+    assign open_issue = open_deferred && !frame_bad && (take_payload || (payload_count != 9'd0)) && !drop_now &&
+                        !busy_after;
 
     // W port request, the first one straight from the open answer
     wire        issue_enable;
@@ -340,7 +354,7 @@ module frame_rx #(
             if (open_issue || drop_now) begin
                 open_deferred <= 1'b0;
             end
-            if (take_start && header_ok && !start_issue) begin
+            if (take_start && header_ok) begin
                 open_deferred <= 1'b1;
             end
         end
@@ -355,6 +369,7 @@ module frame_rx #(
             opening <= 1'b0;
             granted <= 1'b0;
             orphan <= 1'b0;
+            orphan_owed <= 1'b0;
             refused_room <= 1'b0;
             ring_base <= 14'd0;
             ring_size <= 14'd0;
@@ -395,6 +410,7 @@ module frame_rx #(
             end
             if (new_orphan) begin
                 orphan <= 1'b1;
+                orphan_owed <= held_now;
             end
 
             if (open_issue) begin
@@ -433,7 +449,7 @@ module frame_rx #(
                 queue_entry[entry_index] <= 65'd0;
             end
         end else if (push) begin
-            queue_entry[queue_tail] <= push_entry;
+            queue_entry[flush_abort ? 2'd0 : queue_tail] <= push_entry;
         end
     end
 
@@ -442,7 +458,11 @@ module frame_rx #(
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
             queue_count <= 3'd0;
-        end else if (flush_refused || flush_abort || drop_now) begin
+        end else if (flush_abort) begin
+            queue_head <= 2'd0;
+            queue_tail <= {1'b0, push};
+            queue_count <= {2'd0, push};
+        end else if (flush_own || drop_now) begin
             queue_head <= 2'd0;
             queue_tail <= 2'd0;
             queue_count <= 3'd0;
@@ -515,6 +535,17 @@ module frame_rx #(
 
     assign seq_gap = |gap_by_ep;
 
+    // An orphan's count can meet another frame error, so one is carried over.
+    reg        error_owed;
+    wire       error_now;
+    wire       error_at_abort;
+    wire [1:0] error_events;
+
+    assign error_now = (take_stray && !stray_counted) || (drop_now && !(new_orphan && held_now)) ||
+                       (finish_drop && !refused_room);
+    assign error_at_abort = orphan_done && orphan_owed;
+    assign error_events = {1'b0, error_now} + {1'b0, error_at_abort} + {1'b0, error_owed};
+
     // commit, abort and counters
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -522,13 +553,15 @@ module frame_rx #(
             abort <= 1'b0;
             cnt_crc_error <= 1'b0;
             cnt_frame_error <= 1'b0;
+            error_owed <= 1'b0;
             cnt_seq_gap <= 1'b0;
             cnt_overflow <= 1'b0;
         end else begin
             commit <= finish_commit;
             abort <= finish_abort || orphan_abort;
             cnt_seq_gap <= finish_commit && seq_gap;
-            cnt_frame_error <= (take_stray && !stray_counted) || drop_now || (finish_drop && !refused_room);
+            cnt_frame_error <= (error_events != 2'd0);
+            error_owed <= (error_events >= 2'd2);
             cnt_crc_error <= (finish_abort || (finish_drop && refused_room)) && close_crc_error;
             cnt_overflow <= finish_drop && refused_room && !close_crc_error;
         end

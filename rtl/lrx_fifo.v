@@ -12,9 +12,11 @@ module lrx_fifo (
 );
 
     // The capture cannot be held, so a word that meets a full FIFO is lost.
-    // frame_rx waits on ring_mgr only while a frame that passed its checks
-    // closes or while payload waits for its frame's open, and takes a word
-    // in every other core cycle, against one link word in 1.75.
+    // frame_rx takes a word in every core cycle, against one link word in
+    // 1.75, except while a frame that passed its checks closes, while an end
+    // word waits for its frame's open to follow an orphan's answer, and while
+    // its W queue is full. Only a frame that brought payload opens, so a
+    // failing start word, alone or with its end word, costs ring_mgr nothing.
     wire wr_full;
 
     isb_async_fifo #(

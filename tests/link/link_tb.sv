@@ -673,6 +673,12 @@ module link_tb;
             end
 
             // the abort of an orphan, then close and counter pulses, then a new open
+            if (abort && !orphan && frame_active && frame_granted && records.size() != 0 &&
+                records[0].kind == KIND_FRAME && records[0].header_ok && records[0].verdict == VERDICT_FRAME) begin
+                // a frame that failed with its open granted is counted with the abort
+                orphan = 1'b1;
+                tally_orphan++;
+            end
             orphan_aborted = abort && orphan;
             if (orphan_aborted) begin
                 if (!frame_granted) begin
@@ -979,6 +985,24 @@ module link_tb;
         busy_percent = 3;
         free_percent = 60;
         write_stall_percent = 10;
+
+        // frames cut by a start word after one payload word, while their open
+        // waits for a late answer, some of them refused
+        begin
+            int orphans_before;
+            orphans_before = tally_orphan_waiting;
+            ack_latency_low = 4;
+            ack_latency_high = 6;
+            busy_percent = 30;
+            bare_words = 1;
+            repeat (40) make_frame(VARIANT_CUT, random_range(0, NUM_EP - 1), 100);
+            bare_words = -1;
+            repeat (3) make_frame(VARIANT_GOOD, 1, 20);
+            wait_drained("orphans before the answer");
+            $display("phase orphans before the answer: %0d of 40 cut before the answer, errors %0d",
+                     tally_orphan_waiting - orphans_before, errors);
+            busy_percent = 3;
+        end
 
         // back-to-back full frames at the link rate
         length_low = 0;
