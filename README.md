@@ -242,6 +242,22 @@ Known weaknesses:
   are merged into the last waiting set, so each is compared after the
   boundary, but two boundaries merged this way give one comparison, not two.
   The mend was simulated at NUM_EP 8 and only linted at NUM_EP 4 and 12.
+- At the head a frame that fails while its open has gone out but is not yet
+  answered is still counted in FRAME_ERRORS at once. If ring_mgr then grants
+  the open and a link reset enters in that cycle or the next, before the
+  abort, the frame is also counted in CUT_FRAMES. Closing that window needs
+  ring_mgr to learn that the frame it holds has failed. No test covers it.
+- A frame error counted in the cycle before a link reset enters is cleared
+  with the reset, so a failing frame without an open can be counted nowhere
+  (at the head as in release 2.0).
+- At the head frame_rx's take of an lrx_fifo word depends on ring_mgr's W
+  port ready in the same cycle, a new combinational path that no timing run
+  has seen yet. The Murphi models of the ring protocol still open a frame at
+  its start word; they were not brought to the head's RTL or run again.
+- A sampled stress bench of frame_rx and ring_mgr (ten patterns of 3,000
+  frames at the full link rate, failing and good frames mixed) lost no word
+  on the head's RTL. It is not committed and is not a proof for every
+  sequence.
 - No idle cycle inside a frame on the host bus rests on rates, not on a
   check: host_rd reads a frame's words ahead at up to one per core cycle and
   htx_fifo sends one every 3.5, and htx_fifo starts a frame with what it
