@@ -141,7 +141,8 @@ Figures marked as runs name the record under runs/.
 
 ## What is closed and what is open
 
-Closed: the specification and its review; the Murphi models (`make model`);
+Closed: the specification and its review; the Murphi models of release
+2.0's ring protocol (`make model`);
 the RTL of release 2.0, frozen at bd80040, and the RTL at the head with its
 three mends, frozen at 3c03ea7; unit testbenches (the request queue at NUM_EP 4,
 6 and 12 and the register read's spacing among them, each with a bad case
