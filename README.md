@@ -229,7 +229,9 @@ Known weaknesses:
   that cycle, and the scheduler unit bench did and caught it. At the head the
   boundary queue replaces that term, and `make mutant-tests` carries four
   mutants of the new queues in the scheduler and bc_tx, each caught by the
-  scheduler unit bench. The head's sign-off mutant draw has not run.
+  scheduler unit bench. At the head the mutant draw of `make test` (local
+  run at d02705a) left at `isb_chip` only the other three survivors named
+  above, and at `isb_core` the clk_rst, ring_mgr and `request_last` ones.
 - Release 2.0's RTL has the three faults that the head mends (see the
   status above). In it a third bus-interval boundary inside one scheduler
   sweep overwrites the waiting one, with its jitter checks and back-channel
