@@ -267,6 +267,12 @@ level cannot be taken from the two pointers alone.
    * - ``abort``
      - ``frame_rx`` to ``ring_mgr``
      - link hold cleared, nothing else moves
+   * - ``open_failed``
+     - ``frame_rx`` to ``ring_mgr``
+     - the frame of the unanswered open has failed and is counted as a frame
+       error. It comes with the open's evaluation or its answer, and a grant
+       is then aborted at once. A link reset before that abort counts no cut
+       frame
    * - query, ``release_valid`` with ``release_ep``, ``release_frames``
      - ``scheduler`` to ``ring_mgr``
      - READY -= frames, RELEASED += frames. The scheduler releases only what
@@ -302,7 +308,8 @@ for the next request, and the level is 129 words.
 
 Resets of a domain reach ``ring_mgr`` as the plain inputs link_rst_n and
 host_rst_n. A link reset drops the link hold, also one granted while the reset
-is already low, and counts one cut frame. A host reset acts within a few cycles
+is already low, and counts one cut frame unless the held frame has already
+failed. A host reset acts within a few cycles
 of host_rst_n falling, before the host domain can take requests again. A held
 frame is skipped (R += its words, RELEASED -= 1, one cut frame counted), and
 then in every context the released frames return to READY (READY += RELEASED

@@ -31,6 +31,7 @@ module frame_rx #(
     input  wire [13:0]       open_offset,
     output reg               commit,
     output reg               abort,
+    output reg               open_failed,
     input  wire [NUM_EP-1:0] ctx_clear,
 
     output reg               w_req_valid,
@@ -241,7 +242,9 @@ module frame_rx #(
 
     // A frame that fails at its close is dropped at once. If ring_mgr holds
     // its open by then, it is counted with the abort instead, because a link
-    // reset before the abort counts it as a cut frame.
+    // reset before the abort counts it as a cut frame. If its open is still
+    // unanswered, it is counted now and ring_mgr is told (open_failed), so
+    // that a grant followed by a link reset does not count it again.
     wire close_error;
     wire drop_now;
     wire new_orphan;
@@ -551,6 +554,7 @@ module frame_rx #(
         if (!rst_n) begin
             commit <= 1'b0;
             abort <= 1'b0;
+            open_failed <= 1'b0;
             cnt_crc_error <= 1'b0;
             cnt_frame_error <= 1'b0;
             error_owed <= 1'b0;
@@ -559,6 +563,7 @@ module frame_rx #(
         end else begin
             commit <= finish_commit;
             abort <= finish_abort || orphan_abort;
+            open_failed <= new_orphan && !held_now;
             cnt_seq_gap <= finish_commit && seq_gap;
             cnt_frame_error <= (error_events != 2'd0);
             error_owed <= (error_events >= 2'd2);

@@ -111,6 +111,7 @@ module isb_core #(
     wire [AW-1:0]     rm_open_offset;
     wire              fr_commit;
     wire              fr_abort;
+    wire              fr_open_failed;
     wire [NUM_EP-1:0] ctx_clear;
 
     wire          w_req_valid;
@@ -143,6 +144,7 @@ module isb_core #(
         .open_offset    (rm_open_offset),
         .commit         (fr_commit),
         .abort          (fr_abort),
+        .open_failed    (fr_open_failed),
         .ctx_clear      (ctx_clear),
         .w_req_valid    (w_req_valid),
         .w_req_ready    (w_req_ready),
@@ -197,6 +199,7 @@ module isb_core #(
         .open_offset     (rm_open_offset),
         .commit          (fr_commit),
         .abort           (fr_abort),
+        .open_failed     (fr_open_failed),
         .ctx_clear       (ctx_clear),
         .sch_query_ep    (sch_query_ep),
         .sch_enabled     (rm_sch_enabled),

@@ -23,6 +23,7 @@ module ring_mgr #(
     output reg  [13:0]          open_offset,
     input  wire                 commit,
     input  wire                 abort,
+    input  wire                 open_failed,
     output reg  [NUM_EP-1:0]    ctx_clear,
 
     input  wire [3:0]           sch_query_ep,
@@ -114,6 +115,7 @@ module ring_mgr #(
     reg [3:0]  open_req_ep;
     reg [7:0]  open_req_words;
     reg        link_hold;
+    reg        link_failed;
     reg [3:0]  link_ep;
     reg [7:0]  link_words;
     reg [13:0] link_c_next;
@@ -181,7 +183,7 @@ module ring_mgr #(
     wire link_cut;
 
     assign link_commit = commit && link_hold && link_rst_n;
-    assign link_cut = !link_rst_n && link_hold;
+    assign link_cut = !link_rst_n && link_hold && !link_failed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,6 +191,7 @@ module ring_mgr #(
             open_req_ep <= 4'd0;
             open_req_words <= 8'd0;
             link_hold <= 1'b0;
+            link_failed <= 1'b0;
             link_ep <= 4'd0;
             link_words <= 8'd0;
             link_c_next <= 14'd0;
@@ -203,6 +206,17 @@ module ring_mgr #(
                 open_req <= 1'b0;
             end
 
+            // frame_rx counts a frame that fails while its open is unanswered,
+            // so its hold is marked and a link reset before the abort does not
+            // count it as cut. frame_rx sends an open only once the last hold
+            // is released, so the open is evaluated in the next cycle and the
+            // mark comes with the evaluation or with the answer.
+            if (open_eval && open_grant) begin
+                link_failed <= open_failed;
+            end else if (open_failed && open_ack) begin
+                link_failed <= 1'b1;
+            end
+
             if (!link_rst_n) begin
                 link_hold <= 1'b0;
             end else if (open_eval && open_grant) begin
@@ -213,6 +227,12 @@ module ring_mgr #(
             end else if (commit || abort) begin
                 link_hold <= 1'b0;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && link_rst_n) begin
+            a_failed_open_answered: assert (!open_failed || open_eval || open_ack);
         end
     end
 

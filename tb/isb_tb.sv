@@ -2153,8 +2153,10 @@ module isb_tb;
     link_pair_case("64 two-word frames, each before a 1-byte frame", 64, 1, 1, 0);
     link_pair_case("64 start words, each before an 8-byte frame", 64, 0, 8, 0);
 
-    // link reset just after a failed frame's close
-    link_cut_after_close_case(60.0, 2.5, 17);
+    // link reset just after a failed frame's close, with its open granted
+    // before the close, and with the close between the open and its answer
+    link_cut_after_close_case(12, 60.0, 2.5, 17);
+    link_cut_after_close_case(1, 62.0, 2.0, 20);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2219,12 +2221,15 @@ module isb_tb;
     check_contexts({"after ", what});
   endtask
 
-  // A frame of length 100 that brings 12 payload words before its end word,
-  // then CONTROL = 1 whose last sclk edge lands offset ns after the end word
-  // left the pins. The steps sweep the link reset across the close of the
-  // frame and the abort of its open, and the frame must be counted once,
-  // as a frame error or as a cut frame.
-  task automatic link_cut_after_close_case(real first_offset, real step, int count);
+  // A frame of length 100 that brings payload_words payload words before its
+  // end word, then CONTROL = 1 whose last sclk edge lands offset ns after the
+  // end word left the pins. The steps sweep the link reset across the close of
+  // the frame and the abort of its open, and the frame must be counted once,
+  // as a frame error or as a cut frame. With one payload word the end word
+  // closes the frame while its open waits for an answer. A reset before the
+  // grant finds the frame neither admitted nor failed, so the sweeps start
+  // after it.
+  task automatic link_cut_after_close_case(int payload_words, real first_offset, real step, int count);
     bit [31:0] errors_before;
     bit [31:0] cut_before;
     bit [31:0] errors_after;
@@ -2240,16 +2245,16 @@ module isb_tb;
       reg_read(REG_FRAME_ERRORS, errors_before);
       reg_read(REG_CUT_FRAMES, cut_before);
       t_start = edge_after($realtime + 3000.0, 3.71, LINK_PERIOD);
-      t_end = t_start + 13 * LINK_PERIOD;
+      t_end = t_start + (payload_words + 1) * LINK_PERIOD;
       t_write = t_end + first_offset + step * i;
-      void'(link_frame(PAIR_EP, tx_seq[PAIR_EP], 100, t_start - 1.0, 0, -13));
+      void'(link_frame(PAIR_EP, tx_seq[PAIR_EP], 100, t_start - 1.0, 0, payload_words - 25));
       tx_seq[PAIR_EP] = (tx_seq[PAIR_EP] + 1) % 4096;
       reg_write(REG_CONTROL, 1, t_write - SPI_WRITE_SPAN);
       reg_write(REG_CONTROL, 0);
       reg_read(REG_FRAME_ERRORS, errors_after);
       reg_read(REG_CUT_FRAMES, cut_after);
-      $display("SWEEP link reset %0.1f ns after the end word at the pins: FRAME_ERRORS +%0d, CUT_FRAMES +%0d",
-               t_write - t_end, errors_after - errors_before, cut_after - cut_before);
+      $display("SWEEP link reset %0.1f ns after the end word of %0d payload words at the pins: FRAME_ERRORS +%0d, CUT_FRAMES +%0d",
+               t_write - t_end, payload_words, errors_after - errors_before, cut_after - cut_before);
       if ((errors_after - errors_before) + (cut_after - cut_before) != 1) begin
         fail($sformatf("a frame failed %0.1f ns before a link reset is counted %0d times, expected once",
                        t_write - t_end, (errors_after - errors_before) + (cut_after - cut_before)));

@@ -38,6 +38,7 @@ module cut_after_orphan_tb;
     wire [13:0]       open_offset;
     wire              commit;
     wire              abort;
+    wire              open_failed;
     wire [NUM_EP-1:0] ctx_clear;
 
     wire cnt_crc_error;
@@ -79,6 +80,7 @@ module cut_after_orphan_tb;
         .open_offset    (open_offset),
         .commit         (commit),
         .abort          (abort),
+        .open_failed    (open_failed),
         .ctx_clear      (ctx_clear),
         .w_req_valid    (w_req_valid),
         .w_req_ready    (w_req_ready),
@@ -106,6 +108,7 @@ module cut_after_orphan_tb;
         .open_offset    (open_offset),
         .commit         (commit),
         .abort          (abort),
+        .open_failed    (open_failed),
         .ctx_clear      (ctx_clear),
         .sch_query_ep   (4'd0),
         .sch_enabled    (sch_enabled),

@@ -111,6 +111,7 @@ module ring_tb;
         .open_offset    (open_offset),
         .commit         (commit),
         .abort          (abort),
+        .open_failed    (1'b0),
         .ctx_clear      (ctx_clear),
         .sch_query_ep   (sch_query_ep),
         .sch_enabled    (sch_enabled),

@@ -1,5 +1,6 @@
 // Included at the end of the mutated ring_mgr for the miter. The environment
-// follows the scheduler and host_rd: a release goes with a grant for an
+// follows frame_rx, the scheduler and host_rd: a failed open is marked only
+// with its evaluation or answer, a release goes with a grant for an
 // enabled context whose query it answers, host_rd starts only frames it was
 // granted, one at a time, and owes at most 135 frames (eight waiting grants and
 // the burst in progress, 15 frames each). We count the released frames that
@@ -29,6 +30,7 @@ end
 always @(*) begin
     if (!checking) assume (!rst_n);
     if (release_valid) assume ((sch_query_ep == release_ep) && sch_enabled);
+    if (open_failed) assume (open_eval || open_ack);
     if (hr_frame_start) assume ((hr_frame_ep < NUM_EP) && (!owed_held || hr_frame_done));
     assert (owed_held == host_hold);
 end
