@@ -195,6 +195,26 @@ module cut_after_orphan_tb;
         in_valid = 1'b0;
     endtask
 
+    // A 100-byte frame (25 payload words) that ends after payload_words of
+    // them. At one word per cycle its end word fails the count before
+    // ring_mgr answers the open, which goes out with the first payload word.
+    task automatic send_early_end(input [3:0] ep, input [11:0] seq, input integer payload_words);
+        reg [31:0] header;
+        reg [31:0] crc;
+        reg [31:0] data;
+        header = {4'd0, seq, ep, 1'b0, 11'd100};
+        crc = crc_step(32'hFFFFFFFF, header);
+        send_word(2'b10, header);
+        for (int index = 0; index < payload_words; index++) begin
+            data = 32'hFA11_0000 | index;
+            crc = crc_step(crc, data);
+            send_word(2'b01, data);
+        end
+        send_word(2'b11, ~crc);
+        @(negedge clk);
+        in_valid = 1'b0;
+    endtask
+
     // One trial. The link reset enters reset_after core edges after the
     // cycle in which frame_rx drops the frame, 0.1 ns after the edge as the
     // CONTROL register's output would, and lasts 4 cycles. A stall holds
@@ -291,6 +311,89 @@ module cut_after_orphan_tb;
         end
     endtask
 
+    function automatic string words_text(input integer payload_words);
+        return (payload_words == 1) ? "1 payload word" : $sformatf("%0d payload words", payload_words);
+    endfunction
+
+    // One trial of a frame that fails while its open is unanswered. ring_mgr
+    // grants the open after the close, and frame_rx aborts it a cycle later.
+    // The link reset enters reset_after core cycles after the cycle of the
+    // grant, 0.1 ns after an edge, and lasts 4 cycles.
+    task automatic failed_open_trial(input integer payload_words, input integer reset_after, output reg held_failed);
+        integer frame_errors_before;
+        integer cut_frames_before;
+        integer aborts_before;
+        integer frame_rise;
+        integer cut_rise;
+        integer cycles;
+        reg     closed;
+        reg     unanswered_at_close;
+        reg     grant_seen;
+        reg     hold_at_reset;
+        reg     abort_at_reset;
+        reg     counted_before_reset;
+        string  text;
+
+        frame_errors_before = frame_errors;
+        cut_frames_before = cut_frames;
+        aborts_before = aborts;
+        held_failed = 1'b0;
+
+        fork
+            send_early_end(4'd0, 12'(200 + 10 * payload_words + reset_after), payload_words);
+        join_none
+
+        // the close, then the grant
+        closed = 1'b0;
+        unanswered_at_close = 1'b0;
+        grant_seen = 1'b0;
+        cycles = 0;
+        while (!grant_seen && cycles < 200) begin
+            @(negedge clk);
+            cycles++;
+            if (u_frame_rx.drop_now && !closed) begin
+                closed = 1'b1;
+                unanswered_at_close = u_frame_rx.opening && !open_ack;
+            end
+            grant_seen = u_ring.open_eval && u_ring.open_grant;
+        end
+        if (!grant_seen || !closed) begin
+            fail($sformatf("%0s: %s", words_text(payload_words),
+                           !grant_seen ? "the open was never granted" : "the frame did not close before the grant"));
+            wait fork;
+            return;
+        end
+
+        // the link reset
+        repeat (reset_after + 1) @(posedge clk);
+        #0.1;
+        hold_at_reset = u_ring.link_hold;
+        abort_at_reset = abort;
+        counted_before_reset = (frame_errors != frame_errors_before);
+        link_rst_n = 1'b0;
+        repeat (4) @(posedge clk);
+        #0.1;
+        link_rst_n = 1'b1;
+        repeat (12) @(posedge clk);
+        wait fork;
+
+        frame_rise = frame_errors - frame_errors_before;
+        cut_rise = cut_frames - cut_frames_before;
+        held_failed = hold_at_reset && unanswered_at_close;
+        text = $sformatf("%0s, reset at grant+%0d: at the close open unanswered %0b, at the reset hold %0b abort %0b and FRAME_ERRORS %0s; FRAME_ERRORS +%0d CUT_FRAMES +%0d, aborts %0d",
+                         words_text(payload_words), reset_after, unanswered_at_close, hold_at_reset, abort_at_reset,
+                         counted_before_reset ? "counted" : "not counted", frame_rise, cut_rise,
+                         aborts - aborts_before);
+        if (frame_rise + cut_rise != 1) begin
+            fail($sformatf("%s: counted %0d times, expected once", text, frame_rise + cut_rise));
+        end else begin
+            $display("ok %s", text);
+        end
+        if (!unanswered_at_close) begin
+            fail($sformatf("%0s: the open was answered before the close", words_text(payload_words)));
+        end
+    endtask
+
     initial begin
         #20us;
         fail("watchdog: the run did not end by 20 us");
@@ -339,6 +442,30 @@ module cut_after_orphan_tb;
         if (reached == 0) begin
             fail("no reset met a granted open of the failed frame");
         end
+
+        // Frames that fail while their open is unanswered. With one payload
+        // word frame_rx marks the open as it is evaluated, with two as it is
+        // answered.
+        for (int payload_words = 1; payload_words <= 2; payload_words++) begin
+            string held_list;
+            reg    held_failed;
+            held_list = "";
+            for (int reset_after = 0; reset_after <= 4; reset_after++) begin
+                failed_open_trial(payload_words, reset_after, held_failed);
+                if (held_failed) begin
+                    held_list = {held_list, $sformatf(" grant+%0d", reset_after)};
+                end
+            end
+            if (held_list == "") begin
+                fail($sformatf("%0s: no reset met the hold of a failed frame", words_text(payload_words)));
+            end else begin
+                $display("%0s: hold of the failed frame met by the reset at%s", words_text(payload_words), held_list);
+            end
+        end
+
+        // A granted frame is cut again after the failed ones.
+        trial(2, 0);
+
         if (commits != 0 || crc_errors != 0 || overflow_drops != 0) begin
             fail($sformatf("%0d commits, %0d CRC errors, %0d overflow drops, expected none", commits, crc_errors,
                            overflow_drops));
