@@ -40,6 +40,9 @@ for patch in $patches; do
         link)
             RTL_DIR=$out/rtl BUILD=$out/bench tests/link/run.sh > "$out/bench.log" 2>&1
             ;;
+        probe-cut)
+            RTL_DIR=$out/rtl BUILD=$out/bench tests/probe/run_cut_after_orphan.sh > "$out/bench.log" 2>&1
+            ;;
         *)
             echo "error    $name: unknown bench '$bench'"
             broken=1
