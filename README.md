@@ -342,8 +342,8 @@ The test command, which CI runs through .ci/run:
 
     make test
 
-It runs the unit testbenches, five RTL mutants that they must catch and a
-harmless patch that must survive, the equivalence proofs of two mutants and
+It runs the unit testbenches, fourteen RTL mutants that they or the
+cut-after-orphan probe must catch and a harmless patch that must survive, the equivalence proofs of two mutants and
 their failing cases, the four-state simulation and its failing case,
 the chip testbench at both levels with mutants and coverage through `signoff
 run --only`, the flow of `isb_core` through detailed placement with its
@@ -355,8 +355,10 @@ N failed`.
 
 `make probe-sweep-overlap` runs the scheduler unit bench on a third boundary
 inside one sweep, and `make probe-cut-after-orphan` runs frame_rx and ring_mgr
-on a link reset just after a failed frame's close. Both failed on release
-2.0's RTL and pass at the head.
+on a link reset just after a failed frame's close, with the open granted
+before the close or still unanswered at it. Both failed on release 2.0's RTL
+and pass at the head; the probe's trials with the open unanswered also fail
+on 6a1a10a.
 `make probe-itp-queue` runs the chip test itp (ITP pairs and ITPs behind
 requests) on the RTL with the kit's own cell models; the same test is one of
 the twelve runs of `make test`. `make shift-crossings` lists the paths
