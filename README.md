@@ -249,8 +249,8 @@ Known weaknesses:
   boundary, but two boundaries merged this way give one comparison, not two.
   The mend was simulated at NUM_EP 8 and only linted at NUM_EP 4 and 12.
 - A frame error counted in the cycle before a link reset enters is cleared
-  with the reset, so a failing frame without an open can be counted nowhere
-  (at the head as in release 2.0).
+  with the reset, so a failing frame without an open, or one whose open is
+  not yet granted, can be counted nowhere (at the head as in release 2.0).
 - At the head frame_rx's take of an lrx_fifo word depends on ring_mgr's W
   port ready in the same cycle, a new combinational path that no timing run
   has seen yet. The Murphi models of the ring protocol still open a frame at
