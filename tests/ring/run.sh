@@ -1,5 +1,6 @@
 #!/bin/sh
 # Build and run the ring unit testbenches: ./run.sh [scheduler|ring ...]
+# NUM_EP=N builds the scheduler bench for N endpoints (4 to 12) instead of 8.
 set -e
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,10 +17,17 @@ for bench in $BENCHES; do
         *) echo "unknown bench $bench"; exit 2 ;;
     esac
 
-    out=$BUILD/$bench
+    name=$bench
+    params=
+    if [ $bench = scheduler ] && [ -n "${NUM_EP:-}" ]; then
+        name=scheduler-ep$NUM_EP
+        params=-GNUM_EP=$NUM_EP
+    fi
+
+    out=$BUILD/$name
     mkdir -p "$out"
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --top-module ${bench}_tb -Mdir "$out/obj" -o ${bench}_tb \
+        --top-module ${bench}_tb $params -Mdir "$out/obj" -o ${bench}_tb \
         "$ROOT/tests/ring/${bench}_tb.sv" $sources > "$out/build.log" 2>&1 || {
         tail -20 "$out/build.log"
         echo "BENCH FAIL"
@@ -28,7 +36,7 @@ for bench in $BENCHES; do
     }
     # drop the simulator's own note on $finish so that the verdict ends the log
     "$out/obj/${bench}_tb" +verilator+quiet 2>&1 | grep -v '^- .*Verilog \$finish' > "$out/run.log" || true
-    echo "== $bench"
+    echo "== $name"
     tail -4 "$out/run.log"
     [ "$(tail -1 "$out/run.log")" = "BENCH PASS" ] || status=1
 done

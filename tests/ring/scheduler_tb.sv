@@ -1,9 +1,10 @@
 // Unit testbench of scheduler and bc_tx
 `timescale 1ns/1ps
 
-module scheduler_tb;
+module scheduler_tb #(
+    parameter NUM_EP = 8
+);
 
-    localparam NUM_EP = 8;
     localparam SHORT_EVEN = 20;
     localparam SHORT_ODD = 21;
     localparam LONG_EVEN = 10937;
@@ -40,6 +41,27 @@ module scheduler_tb;
             end
         end
     endtask
+
+    // endpoint settings, of which the first NUM_EP are used (all levels are 100):
+    // ep0 n=1, ep1 n=16, ep2 n=3, ep3 disabled, ep4 inside,
+    // ep5 n=2 above, ep6 n=16 inside, ep7 n=5 below, ep8 n=4 on both window
+    // edges, ep9 n=1 one below, ep10 n=2 one above, ep11 n=3 below
+    localparam [47:0] ALL_INTERVAL = {4'd2, 4'd1, 4'd0, 4'd3,
+                                      4'd4, 4'd15, 4'd1, 4'd0, 4'd0, 4'd2, 4'd15, 4'd0};
+    localparam [47:0] ALL_BURST = {4'd15, 4'd0, 4'd1, 4'd4,
+                                   4'd1, 4'd1, 4'd1, 4'd2, 4'd2, 4'd3, 4'd0, 4'd2};
+    localparam [167:0] ALL_LOW = {14'd200, 14'd0, 14'd101, 14'd100,
+                                  14'd200, 14'd50, 14'd10, 14'd50, 14'd50, 14'd200, 14'd200, 14'd200};
+    localparam [167:0] ALL_HIGH = {14'd300, 14'd99, 14'd200, 14'd100,
+                                   14'd300, 14'd150, 14'd50, 14'd150, 14'd150, 14'd300, 14'd300, 14'd300};
+
+    initial begin
+        if ((NUM_EP < 4) || (NUM_EP > 12)) begin
+            $display("NUM_EP %0d is outside the 4 to 12 that the settings cover", NUM_EP);
+            $display("BENCH FAIL");
+            $finish(0);
+        end
+    end
 
     // ring_mgr query model, shared by both instances
     reg        model_enabled [0:15];
@@ -359,7 +381,7 @@ module scheduler_tb;
             if (gr_valid && gr_ready) begin
                 logic [3:0] burst;
                 logic [3:0] frames;
-                burst = (gr_ep < NUM_EP) ? cfg_burst[4*gr_ep[2:0] +: 4] : 4'd0;
+                burst = (gr_ep < NUM_EP) ? cfg_burst[4*gr_ep +: 4] : 4'd0;
                 if (burst == 4'd0) begin
                     burst = 4'd1;
                 end
@@ -561,13 +583,42 @@ module scheduler_tb;
     bit          sweep_overlap;
 
     // A forward correction three cycles after a natural boundary, with its
-    // phase 4 short of the interval's end, makes three boundaries in 9
-    // cycles. The third comes in the last cycle of the first sweep while
-    // the second waits in the queue, and each count must still get its
-    // checks. With the first count at 2 mod 4, only the third flags ep2.
-    // With the delta one more, the third boundary comes a cycle before
-    // the sweep ends and waits behind the second. The regular run does
-    // both, and +sweep_overlap only the second (make probe-sweep-overlap).
+    // phase a few cycles short of the interval's end, makes three boundaries
+    // within one sweep. The phase puts the third in the last cycle of the
+    // first sweep while the second waits in the queue, and each count must
+    // still get its checks. With the first count at 2 mod 4, only the third
+    // flags ep2. With the phase one more, the third boundary comes a cycle
+    // before the sweep ends and waits behind the second. The regular run
+    // does both, and +sweep_overlap only the second (make
+    // probe-sweep-overlap).
+    // ITP for a third boundary `third` cycles after the natural one
+    task automatic overlap_itp(input integer third);
+        integer      phase;
+        logic [12:0] delta;
+        begin
+            phase = LONG_ODD + 3 - third;
+            delta = delta_reaching(phase);
+            if ((phase < LONG_ODD) && (phase_of(delta) == phase)) begin
+                send_itp(1'b1, 14'd1, delta, 0, 1'b1);
+            end else begin
+                // The conversion skips some phases, and a phase of LONG_ODD
+                // is taken into the next interval. Send the ITP a cycle
+                // earlier, in the interval's last cycle, and aim one lower.
+                delta = delta_reaching(phase - 1);
+                send_itp(1'b1, 14'd2, delta, LONG_ODD - 1, 1'b1);
+            end
+        end
+    endtask
+
+    function automatic logic [12:0] delta_reaching(input integer phase);
+        begin
+            delta_reaching = 13'd0;
+            while (phase_of(delta_reaching) < phase) begin
+                delta_reaching = delta_reaching + 13'd1;
+            end
+        end
+    endfunction
+
     task automatic overlap_cases();
     for (int variant = $test$plusargs("sweep_overlap") ? 1 : 0; variant < 2; variant++) begin
         sweep_overlap = (variant == 1);
@@ -581,7 +632,7 @@ module scheduler_tb;
         long_counts.delete();
         queued_before = sweep_overlap ? queued_in_sweep : queued_at_last;
         long_collect = 1'b1;
-        send_itp(1'b1, 14'd1, sweep_overlap ? 13'd7490 : 13'd7489, 0, 1'b1);
+        overlap_itp(sweep_overlap ? NUM_EP - 1 : NUM_EP);
         repeat (60) @(posedge clk);
         long_collect = 1'b0;
         if (sweep_overlap) begin
@@ -637,9 +688,16 @@ module scheduler_tb;
     // cycle, while requests hold up the sweeps. The first comes 3 cycles
     // after a natural boundary of odd count N and makes N + 1 and N + 2.
     // The second comes once the back channel has only N + 2 left to send
-    // and makes N + 5 and N + 6, and N + 6 finds two sets waiting, so it is
-    // merged into the one of N + 5. The merged sweep must check each
-    // endpoint due at either count once.
+    // and the sweep of N + 1 runs with N + 2 waiting. It makes N + 5 and
+    // N + 6, and N + 6 finds two sets waiting, so it is merged into the one
+    // of N + 5. The merged sweep must check each endpoint due at either
+    // count once.
+    // Requests take the query port in every third cycle, so the sweep moves
+    // at most three endpoints in the four cycles from the ITP to N + 6, and
+    // one at endpoint NUM_EP - 5 or lower is still running then. With fewer
+    // than eight endpoints the sweep of N + 1 is past that point before
+    // bc_tx has room for two more words, so the case is left out. Its two
+    // ITPs would have to come closer together and would overflow bc_tx.
     task automatic merge_case();
         do begin
             wait_boundaries(1);
@@ -667,7 +725,12 @@ module scheduler_tb;
         itp_data = {13'd7491, long_count[13:0] + 14'd1};
         @(negedge clk);
         itp_valid = 1'b0;
-        while (long_count != merge_first + 16'd2 || long_bc.wait_valid != 2'b00) begin
+        while (long_count != merge_first + 16'd2 || long_bc.wait_valid != 2'b00 ||
+               dut_long.queue_valid != 2'b01 || dut_long.sweep_ep > NUM_EP - 5) begin
+            if (long_count == merge_first + 16'd2 && dut_long.queue_valid == 2'b00) begin
+                fail("no cycle for the second forward correction");
+                break;
+            end
             @(negedge clk);
         end
         itp_valid = 1'b1;
@@ -714,12 +777,20 @@ module scheduler_tb;
         forever begin
             @(late_cases_go);
             overlap_cases();
-            merge_case();
+            if (NUM_EP >= 8) begin
+                merge_case();
+            end
             -> late_cases_done;
         end
     end
 
     // main sequence
+    // With four endpoints ep4 is absent, so both of its requests get
+    // zero-length grants. Below eight endpoints ep1, whose burst of 0 also
+    // means one frame, takes ep7's part as the single-frame endpoint.
+    localparam ZERO_GRANTS = (NUM_EP > 4) ? 7 : 8;
+    localparam [3:0] SINGLE_EP = (NUM_EP > 7) ? 4'd7 : 4'd1;
+
     integer missed_before;
     integer boundaries_before;
     integer pulses_before;
@@ -731,12 +802,10 @@ module scheduler_tb;
             model_ready[e] = 14'd0;
             model_level[e] = 14'd100;
         end
-        // ep0 n=1, ep1 n=16, ep2 n=3, ep3 disabled, ep4 inside,
-        // ep5 n=2 above, ep6 n=16 inside, ep7 n=5 below
-        cfg_interval = {4'd4, 4'd15, 4'd1, 4'd0, 4'd0, 4'd2, 4'd15, 4'd0};
-        cfg_burst = {4'd1, 4'd1, 4'd1, 4'd2, 4'd2, 4'd3, 4'd0, 4'd2};
-        cfg_low = {14'd200, 14'd50, 14'd10, 14'd50, 14'd50, 14'd200, 14'd200, 14'd200};
-        cfg_high = {14'd300, 14'd150, 14'd50, 14'd150, 14'd150, 14'd300, 14'd300, 14'd300};
+        cfg_interval = ALL_INTERVAL[NUM_EP*4-1:0];
+        cfg_burst = ALL_BURST[NUM_EP*4-1:0];
+        cfg_low = ALL_LOW[NUM_EP*14-1:0];
+        cfg_high = ALL_HIGH[NUM_EP*14-1:0];
         model_enabled[3] = 1'b0;
 
         repeat (5) @(posedge clk);
@@ -888,7 +957,7 @@ module scheduler_tb;
         send_request(4'd0);
         repeat (3) @(posedge clk);
         if (model_ready[0] != 14'd1) fail("ep0 READY after two bursts of 2");
-        if (model_ready[4] != 14'd1) fail("ep4 READY after one burst of 2");
+        if (model_ready[4] != ((NUM_EP > 4) ? 14'd1 : 14'd3)) fail("ep4 READY after one burst of 2");
 
         // stall while the grant is not taken, and an ITP taken meanwhile
         gr_ready = 1'b0;
@@ -906,17 +975,17 @@ module scheduler_tb;
         join
         repeat (3) @(posedge clk);
         if (grants != 11) fail($sformatf("%0d grants, expected 11", grants));
-        if (zero_grants != 7) fail($sformatf("%0d zero-length grants, expected 7", zero_grants));
-        if (zero_pulses != 7) fail("zero-length counter pulses");
+        if (zero_grants != ZERO_GRANTS) fail($sformatf("%0d zero-length grants, expected %0d", zero_grants, ZERO_GRANTS));
+        if (zero_pulses != ZERO_GRANTS) fail("zero-length counter pulses");
 
         // requests around a boundary share the query port with the checks
-        model_ready[7] = 14'd100;
+        model_ready[SINGLE_EP] = 14'd100;
         wait_boundaries(1);
         for (int i = 0; i < 6; i++) begin
-            send_request(4'd7);
+            send_request(SINGLE_EP);
         end
         repeat (20) @(posedge clk);
-        if (model_ready[7] != 14'd94) fail("ep7 READY after six single frames");
+        if (model_ready[SINGLE_EP] != 14'd94) fail($sformatf("ep%0d READY after six single frames", SINGLE_EP));
 
         // ITPs among back-to-back requests
         begin
