@@ -29,6 +29,8 @@ unit-link:
 
 unit-ring:
 	tests/ring/run.sh
+	NUM_EP=4 tests/ring/run.sh scheduler
+	NUM_EP=12 tests/ring/run.sh scheduler
 
 unit-hostio:
 	tests/hostio/run.sh
