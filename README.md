@@ -247,7 +247,11 @@ Known weaknesses:
   at their 16-hclk limit while requests slow the sweeps. Its due endpoints
   are merged into the last waiting set, so each is compared after the
   boundary, but two boundaries merged this way give one comparison, not two.
-  The mend was simulated at NUM_EP 8 and only linted at NUM_EP 4 and 12.
+  The scheduler unit bench and the sweep-overlap probe run at NUM_EP 4, 8
+  and 12 (`make unit-ring` runs all three), the merge case only from eight
+  endpoints up, since with fewer the sweeps end before it can form; the
+  chip testbench runs at NUM_EP 8 only. The bench gives the merge case ITPs
+  16 core cycles apart, closer than the 27 that the chip's ITP path allows.
 - A frame error counted in the cycle before a link reset enters is cleared
   with the reset, so a failing frame without an open, or one whose open is
   not yet granted, can be counted nowhere (at the head as in release 2.0).
