@@ -51,17 +51,21 @@ type
     released: Frames;
     linkHold: boolean;
     linkWords: Len;
+    linkFailed: boolean;
     hostHold: boolean;
     hostWords: Len;
   end;
 
-  -- frame_rx to ring_mgr
+  -- frame_rx to ring_mgr, with open_failed on an open and the frame's error
+  -- count on an abort
   LinkKind: enum { L_OPEN, L_COMMIT, L_ABORT };
   LinkMsg: record
     valid: boolean;
     kind: LinkKind;
     ep: Ctx;
     words: Len;
+    failed: boolean;
+    counted: boolean;
   end;
 
   -- ring_mgr to frame_rx
@@ -71,12 +75,28 @@ type
     off: Off;
   end;
 
-  FrState: enum { FR_IDLE, FR_OPEN, FR_END };
+  -- FR_IDLE also covers a frame whose first payload word has not come yet,
+  -- because such a frame asks ring_mgr nothing
+  FrState: enum { FR_IDLE, FR_OPEN, FR_HELD, FR_REFUSED };
   FrameRx: record
     st: FrState;
     ep: Ctx;
     words: Len;
     id: Frame;
+  end;
+
+  -- a failed frame's open that is still unanswered
+  Orphan: record
+    valid: boolean;
+    ep: Ctx;
+  end;
+
+  -- frame_rx's registered count of a failed frame (FRAME_ERRORS, CRC_ERRORS
+  -- or OVERFLOW_DROPS, which the model does not tell apart), and whether it
+  -- belongs to the orphan, in which case open_failed goes out with it
+  Pulse: record
+    valid: boolean;
+    orphan: boolean;
   end;
 
   SchState: enum { SCH_IDLE, SCH_TAKEN, SCH_OUT };
@@ -155,6 +175,8 @@ var
   lr: LinkMsg;
   la: Ack;
   fr: FrameRx;
+  orphan: Orphan;
+  pulse: Pulse;
   linkReset: boolean;
   linkResets: 0..LINK_RESETS;
 
@@ -181,6 +203,14 @@ var
   reqN: 0..NREQ;
   gh: array [Ctx] of Ghost;
   reconfigs: 0..RECONFIGS;
+
+  -- ghost state: counts of the frame that owns the link open or hold, and
+  -- whether any frame was counted twice or ended uncounted though owed a count
+  lf: record
+    live: boolean;
+    counts: 0..2;
+  end;
+  miscounted: boolean;
 
 ------------------------------------------------------------------------------
 -- helpers
@@ -268,7 +298,7 @@ begin
       rx.id := rx.id - 1;
     end;
   end;
-  if fr.st = FR_END & fr.ep = e then
+  if fr.st = FR_HELD & fr.ep = e then
     assert fr.id > i "open frame numbered below a committed one";
     fr.id := fr.id - 1;
   end;
@@ -339,6 +369,31 @@ begin
   return hm.valid & hm.done & hm.ep = e;
 end;
 
+function linkHeld(): boolean;
+begin
+  return exists e: Ctx do ctx[e].linkHold end;
+end;
+
+-- Only the frame that owns the link open or hold can be counted by more
+-- than one event. Any other failed frame is counted by its pulse alone.
+procedure linkCount();
+begin
+  assert lf.live "count for a frame that owns no link open";
+  if lf.counts < 2 then
+    lf.counts := lf.counts + 1;
+  end;
+end;
+
+procedure linkRetire(owed: boolean);
+begin
+  assert lf.live "end of a frame that owns no link open";
+  if lf.counts > 1 | (owed & lf.counts = 0) then
+    miscounted := true;
+  end;
+  undefine lf;
+  lf.live := false;
+end;
+
 ------------------------------------------------------------------------------
 
 startstate
@@ -356,6 +411,7 @@ begin
     ctx[e].released := 0;
     ctx[e].linkHold := false;
     undefine ctx[e].linkWords;
+    undefine ctx[e].linkFailed;
     ctx[e].hostHold := false;
     undefine ctx[e].hostWords;
     gh[e].n := 0;
@@ -370,6 +426,10 @@ begin
   la.valid := false;
   undefine fr;
   fr.st := FR_IDLE;
+  undefine orphan;
+  orphan.valid := false;
+  undefine pulse;
+  pulse.valid := false;
   linkReset := false;
   linkResets := 0;
   undefine ev;
@@ -395,70 +455,161 @@ begin
   undefine req;
   reqN := 0;
   reconfigs := 0;
+  undefine lf;
+  lf.live := false;
+  miscounted := false;
 end;
 
 ------------------------------------------------------------------------------
 -- frame_rx
 
+procedure frIdle();
+begin
+  undefine fr;
+  fr.st := FR_IDLE;
+end;
+
+procedure sendLink(k: LinkKind; e: Ctx; counted: boolean);
+begin
+  assert !lr.valid "frame_rx sends over a message in flight";
+  lr.valid := true;
+  lr.kind := k;
+  lr.ep := e;
+  undefine lr.words;
+  undefine lr.failed;
+  if k = L_ABORT then
+    lr.counted := counted;
+  else
+    undefine lr.counted;
+  end;
+end;
+
+-- The first payload word opens the frame. Its open waits while a commit or
+-- abort is still on its way to ring_mgr, or an orphan's open is unanswered.
 ruleset e: Ctx; n: Len do
-  rule "link header"
-    !linkReset & fr.st = FR_IDLE & !lr.valid
+  rule "frame_rx opens frame"
+    !linkReset & fr.st = FR_IDLE & !orphan.valid & !lr.valid
   ==>
   begin
     fr.st := FR_OPEN;
     fr.ep := e;
     fr.words := n;
-    lr.valid := true;
-    lr.kind := L_OPEN;
-    lr.ep := e;
+    sendLink(L_OPEN, e, false);
     lr.words := n;
+    lr.failed := false;
+    lf.live := true;
+    lf.counts := 0;
   end;
 end;
 
--- The frame's words go out speculatively right after the acknowledge. Each
--- write must land in the free space that starts at C.
+-- a frame that fails before its first payload word, or while its open waits
+rule "frame_rx drops frame without open"
+  !linkReset & fr.st = FR_IDLE & !pulse.valid
+==>
+begin
+  pulse.valid := true;
+  pulse.orphan := false;
+end;
+
+-- A frame that fails while its open is unanswered is counted at once and
+-- leaves an orphan. open_failed goes out with the count.
+rule "frame_rx drops frame with open unanswered"
+  !linkReset & fr.st = FR_OPEN & !pulse.valid
+==>
+begin
+  orphan.valid := true;
+  orphan.ep := fr.ep;
+  pulse.valid := true;
+  pulse.orphan := true;
+  frIdle();
+end;
+
+-- The count reaches the counters, and open_failed reaches ring_mgr, a cycle
+-- after the close. That is with the open's evaluation or with its answer, so
+-- ring_mgr marks the open or the hold it granted.
+rule "frame_rx counts failed frame"
+  !linkReset & pulse.valid
+==>
+begin
+  if pulse.orphan then
+    assert orphan.valid "open_failed without an orphan";
+    linkCount();
+    if lr.valid & lr.kind = L_OPEN then
+      lr.failed := true;
+    elsif ctx[orphan.ep].linkHold then
+      assert la.valid & la.ok "open_failed after the grant was taken";
+      ctx[orphan.ep].linkFailed := true;
+    end;
+  end;
+  undefine pulse;
+  pulse.valid := false;
+end;
+
+-- The frame's words go out speculatively right after the grant. Each write
+-- must land in the free space that starts at C. An orphan is aborted in the
+-- cycle of its grant and forgotten if refused, and its count always leaves
+-- before the answer comes back.
 rule "frame_rx takes ack"
-  la.valid & !linkReset
+  la.valid & !linkReset & !(pulse.valid & pulse.orphan)
 ==>
 var o: Off;
 begin
-  if fr.st != FR_OPEN then
-    error "open_ack while no open is pending";
-  end;
-  if la.ok then
-    assert la.off = ctx[fr.ep].c "open_offset is not C";
-    assert trueLevel(fr.ep) + fr.words <= SIZE "link writes over committed data";
-    fr.id := gh[fr.ep].n;
-    for k := 0 to MAXLEN-1 do
-      if k < fr.words then
-        o := wrap(la.off + k);
-        assert isundefined(mem[fr.ep][o].id) "link writes a word that is in use";
-        mem[fr.ep][o].id := fr.id;
-        mem[fr.ep][o].idx := k;
-        mem[fr.ep][o].len := fr.words;
-      end;
+  if orphan.valid then
+    if la.ok then
+      sendLink(L_ABORT, orphan.ep, false);
+    else
+      linkRetire(true);
     end;
-    fr.st := FR_END;
+    undefine orphan;
+    orphan.valid := false;
+  elsif fr.st = FR_OPEN then
+    if la.ok then
+      assert la.off = ctx[fr.ep].c "open_offset is not C";
+      assert trueLevel(fr.ep) + fr.words <= SIZE "link writes over committed data";
+      fr.id := gh[fr.ep].n;
+      for k := 0 to MAXLEN-1 do
+        if k < fr.words then
+          o := wrap(la.off + k);
+          assert isundefined(mem[fr.ep][o].id) "link writes a word that is in use";
+          mem[fr.ep][o].id := fr.id;
+          mem[fr.ep][o].idx := k;
+          mem[fr.ep][o].len := fr.words;
+        end;
+      end;
+      fr.st := FR_HELD;
+    else
+      -- counted at its close like a frame without an open
+      linkRetire(false);
+      frIdle();
+      fr.st := FR_REFUSED;
+    end;
   else
-    undefine fr;
-    fr.st := FR_IDLE;
+    error "open_ack while no open is pending";
   end;
   undefine la;
   la.valid := false;
 end;
 
+-- A held frame that fails its checks or its CRC is counted with the abort,
+-- so that a link reset before the abort counts it only as cut. A frame whose
+-- end word came before the grant also ends here.
 ruleset good: boolean do
   rule "frame_rx ends frame"
-    !linkReset & fr.st = FR_END & !lr.valid
+    !linkReset & fr.st = FR_HELD & !lr.valid
   ==>
   begin
-    lr.valid := true;
-    lr.kind := good ? L_COMMIT : L_ABORT;
-    lr.ep := fr.ep;
-    lr.words := fr.words;
-    undefine fr;
-    fr.st := FR_IDLE;
+    sendLink(good ? L_COMMIT : L_ABORT, fr.ep, !good);
+    frIdle();
   end;
+end;
+
+rule "frame_rx ends refused frame"
+  !linkReset & fr.st = FR_REFUSED & !pulse.valid
+==>
+begin
+  pulse.valid := true;
+  pulse.orphan := false;
+  frIdle();
 end;
 
 ------------------------------------------------------------------------------
@@ -476,6 +627,7 @@ begin
       end;
       x.linkHold := true;
       x.linkWords := lr.words;
+      x.linkFailed := lr.failed;
       la.ok := true;
       la.off := x.c;
     else
@@ -505,9 +657,12 @@ begin
     x.ready := x.ready + 1;
     x.linkHold := false;
     undefine x.linkWords;
+    undefine x.linkFailed;
   end;
   undefine lr;
   lr.valid := false;
+  linkCount();
+  linkRetire(true);
 end;
 
 rule "ring_mgr abort"
@@ -521,7 +676,12 @@ begin
     clearWords(lr.ep, x.c, x.linkWords);
     x.linkHold := false;
     undefine x.linkWords;
+    undefine x.linkFailed;
   end;
+  if lr.counted then
+    linkCount();
+  end;
+  linkRetire(true);
   undefine lr;
   lr.valid := false;
 end;
@@ -529,27 +689,46 @@ end;
 ------------------------------------------------------------------------------
 -- link domain reset
 
+-- A frame's count still in frame_rx's register when the reset enters is
+-- lost with it. If ring_mgr holds the frame, the cut counts it instead.
+-- Otherwise the frame had no open, or its open was unanswered or refused, and
+-- it is counted nowhere. The specification accepts that weakness, and the
+-- ghost excuses such a frame here and only here. A commit or abort lost the
+-- same way leaves the hold to the cut, as a reset a cycle earlier would,
+-- which is why the model delivers those before the cut.
 rule "link reset asserted"
   !linkReset & linkResets < LINK_RESETS
 ==>
 begin
   linkReset := true;
   linkResets := linkResets + 1;
-  undefine fr;
-  fr.st := FR_IDLE;
+  if lf.live & !linkHeld() then
+    linkRetire(orphan.valid & !(pulse.valid & pulse.orphan));
+  end;
+  frIdle();
+  undefine orphan;
+  orphan.valid := false;
+  undefine pulse;
+  pulse.valid := false;
 end;
 
 -- ring_mgr drops the link hold in every cycle in which link_rst_n is low and
 -- refuses every open then, because an open taken just before the reset is
--- answered after it
+-- answered after it. A hold marked by open_failed is not counted, because
+-- frame_rx has counted that frame already.
 ruleset e: Ctx do
   rule "ring_mgr link cut"
     linkReset & ctx[e].linkHold & !(lr.valid & lr.kind != L_OPEN)
   ==>
   begin
     clearWords(e, ctx[e].c, ctx[e].linkWords);
+    if !ctx[e].linkFailed then
+      linkCount();
+    end;
     ctx[e].linkHold := false;
     undefine ctx[e].linkWords;
+    undefine ctx[e].linkFailed;
+    linkRetire(true);
   end;
 end;
 
@@ -995,6 +1174,11 @@ invariant "held link frame fits the ring"
   forall e: Ctx do
     !ctx[e].linkHold | trueLevel(e) + ctx[e].linkWords <= SIZE
   end;
+
+-- A frame is stored, counted as an error or cut. The frames excused are
+-- named at "link reset asserted".
+invariant "every frame is counted at most once, and once unless excused"
+  !miscounted & (!lf.live | lf.counts <= 1);
 
 liveness "released frames are sent"
   forall e: Ctx do

@@ -7,19 +7,35 @@ out=$top/build/model
 mkdir -p "$out"
 status=0
 
+# returns 1 if the checker finds an error, 2 if the model does not build
 check() {
     name=$1
-    rumur --threads 2 --pack-state off --output "$out/$name.c" "$out/$name.m" || return 1
-    cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 1
+    rumur --threads 2 --pack-state off --output "$out/$name.c" "$out/$name.m" || return 2
+    cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 2
     echo "== $name"
-    "$out/$name" > "$out/$name.log" 2>&1 || status=1
+    result=0
+    "$out/$name" > "$out/$name.log" 2>&1 || result=1
     grep -A2 'error trace for\|liveness property' "$out/$name.log"
     sed -n '/^Status:/,$p' "$out/$name.log" | grep -v '^$'
+    return $result
 }
 
 # ring protocol, one context with every event
 cp "$top/model/ring.m" "$out/ring.m"
 check ring || status=1
+
+# Without the open_failed mark a link reset counts every held frame as cut,
+# also one that frame_rx counted at its close. This copy must fail on the
+# counting invariant.
+sed -e 's/^    if !ctx\[e\]\.linkFailed then/    if true then/' \
+    "$top/model/ring.m" > "$out/ring_nomark.m"
+cmp -s "$top/model/ring.m" "$out/ring_nomark.m" && status=1
+check ring_nomark
+result=$?
+if [ $result -ne 1 ] || ! grep -q 'invariant "every frame is counted at most once' "$out/ring_nomark.log"; then
+    echo "ring_nomark should fail on the counting invariant"
+    status=1
+fi
 
 # ring protocol, two contexts on a smaller ring without reconfiguration
 sed -e 's/^  NCTX: 1;/  NCTX: 2;/' \
