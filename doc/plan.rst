@@ -1474,10 +1474,15 @@ Model checking of the ring protocol
 ``model/ring.m`` runs frame_rx, ring_mgr, the scheduler, host_rd, the transmit
 FIFO and the host bus at message level, with link and host resets and one
 CTX_BASE write, on one context with a 6-word ring and frames of 2 or 3 words,
-and on two contexts with 4-word rings. ``model/commit.m`` runs the buffer
-pipeline cycle by cycle on 4 words in 2 banks with ports W, R and S (S reads
-only) and frame_rx's queue and commit. Both pass (rumur: 4,281,817, 1,452,562
-and 2,154,477 states, 43 to 150 s each). They leave out rst_n, the timer,
+and on two contexts with 4-word rings. A frame opens at its first payload
+word, and every frame is counted at most once across storage, the error
+counters and CUT_FRAMES, and exactly once unless its count is still in
+frame_rx's register when a link reset enters and ring_mgr does not hold it.
+``model/commit.m`` runs the buffer pipeline cycle by cycle on 4 words in 2
+banks with ports W, R and S (S reads only) and frame_rx's queue and commit.
+All three pass (rumur: 13,450,559, 4,525,270 and 2,154,477 states, 150 to
+471 s each), and a copy of the ring model without the failed-open mark must
+fail the counting invariant. They leave out rst_n, the timer,
 sequence numbers, SPI buffer writes, full-size frames, S writes and the
 latency figure.
 

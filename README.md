@@ -144,8 +144,9 @@ Figures marked as runs name the record under runs/.
 
 ## What is closed and what is open
 
-Closed: the specification and its review; the Murphi models of release
-2.0's ring protocol (`make model`);
+Closed: the specification and its review; the Murphi models of the ring
+protocol at the head, with every frame counted once, and a copy without the
+failed-open mark that must fail (`make model`);
 the RTL of release 2.0, frozen at bd80040, and the RTL at the head with its
 three mends, frozen at 31f32da; unit testbenches (the request queue at NUM_EP 4,
 6 and 12 and the register read's spacing among them, each with a bad case
@@ -253,12 +254,14 @@ Known weaknesses:
   chip testbench runs at NUM_EP 8 only. The bench gives the merge case ITPs
   16 core cycles apart, closer than the 27 that the chip's ITP path allows.
 - A frame error counted in the cycle before a link reset enters is cleared
-  with the reset, so a failing frame without an open, or one whose open is
-  not yet granted, can be counted nowhere (at the head as in release 2.0).
+  with the reset, so a failing frame that ring_mgr does not hold (without an
+  open, with its open not yet granted, or refused) can be counted nowhere (at
+  the head as in release 2.0). When an orphan's count meets another frame's,
+  frame_rx carries one for a cycle, and a reset then widens the window to two
+  cycles. The ring model excuses the first case and does not model the carry.
 - At the head frame_rx's take of an lrx_fifo word depends on ring_mgr's W
   port ready in the same cycle, a new combinational path that no timing run
-  has seen yet. The Murphi models of the ring protocol still open a frame at
-  its start word; they were not brought to the head's RTL or run again.
+  has seen yet.
 - A sampled stress bench of frame_rx and ring_mgr (ten patterns of 3,000
   frames at the full link rate, failing and good frames mixed) lost no word
   on the head's RTL. It is not committed and is not a proof for every
