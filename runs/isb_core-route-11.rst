@@ -25,3 +25,12 @@ first ECO round reads it::
 The tenth pass's routed database read -2.276 ns with TNS -119.32 ns and 184
 setup endpoints (isb_core-eco-10). Layout: runs/isb_core-route-11.png
 (6_final.def of the stage that gives sign-off its database to extract).
+
+frame_rx now takes an lrx_fifo word in the same cycle as it decides on the W
+request, so the read of lrx_fifo follows frame_rx's state combinationally.
+The buffer ties its W ready high, so no path comes from the buffer. In an
+OpenSTA session on the same extraction (slow corner, ``func.sdc``,
+propagated clocks) the worst path into lrx_fifo's read pointer starts at
+``u_frame_rx.granted`` and has +4.402 ns::
+
+    u_lrx_fifo.u_fifo.rd_bin[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   14.19    9.79    4.40 (MET)

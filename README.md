@@ -259,9 +259,6 @@ Known weaknesses:
   the head as in release 2.0). When an orphan's count meets another frame's,
   frame_rx carries one for a cycle, and a reset then widens the window to two
   cycles. The ring model excuses the first case and does not model the carry.
-- At the head frame_rx's take of an lrx_fifo word depends on ring_mgr's W
-  port ready in the same cycle, a new combinational path that no timing run
-  has seen yet.
 - A sampled stress bench of frame_rx and ring_mgr (ten patterns of 3,000
   frames at the full link rate, failing and good frames mixed) lost no word
   on the head's RTL. It is not committed and is not a proof for every
