@@ -386,10 +386,13 @@ set_max_capacitance 10.0 [current_design]
 legalize
 report_step "after slew, capacitance and fanout repair"
 
-repair_timing -setup -setup_margin 0.3 -verbose
+# No buffer is removed: removing one merges two nets' global routes, and with the
+# incremental route open the merge stopped the eleventh pass's first round (GRT-0703,
+# no segment at the pin position, after two removals).
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -verbose
 legalize
 report_step "after the first setup repair"
-repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal -verbose
 legalize
 report_step "after setup repair"
 
