@@ -453,8 +453,9 @@ puts "eco: [dict size $touched] nets to route again, $diagonal of them for a dia
 # With overflow left after the dirty nets, the incremental router would destroy the
 # wires of every net through each congested cell and route them again, up to 31
 # rounds (the fourth pass ran 83 minutes so). The overflow is left to detailed routing
-# instead, and reported here.
-global_route -end_incremental -allow_congestion -verbose
+# instead, and reported here, with a map of where it lies.
+global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/${eco_output}_congestion.rpt
 # The last fill of the block goes in here, before the router, so it takes decap cells
 # first: their Activ brings isb_core's device density up to the kit's 25% in every
 # window (AFil.g2 read 23.2 to 24.6% in three windows of the chip with plain fill
@@ -480,7 +481,14 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $tied supply pins of dont_touch cells connected"
-detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The database and guides ahead of the router are kept, so that a detailed route that
+# does not converge can be studied and run again on its own, and the router reports
+# its violations every five iterations.
+write_db $::env(RESULTS_DIR)/${eco_output}_pre_route.odb
+write_guides $::env(RESULTS_DIR)/${eco_output}_pre_route.guide
+detailed_route -output_drc $::env(REPORTS_DIR)/${eco_output}_drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter 64 -verbose 1
 
 # Antenna rounds as after detailed routing (drt_antennas.tcl), with the same fill. The
 # global router saves the diode nets' guides marked congested, since the incremental
