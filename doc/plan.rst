@@ -877,8 +877,13 @@ columns. Rows 6/7 and 0/1 lie on the lower and upper edges of the core rows.
 Rows 4/5 and 2/3 meet back to back near the middle and keep 5 um apart,
 because the SRAMs' Metal2 obstructions reach within 0.025 um of that edge
 against a 0.21 um spacing rule. The two channels share the rest of the height,
-(2,948.40 - 4 x 626.70 - 5) / 2 = 218.3 um each. Positions are snapped to the
-0.48 um site pitch across and the 0.42 um track pitch up.
+(2,948.40 - 4 x 626.70 - 5) / 2 = 218.3 um on average, and the south channel
+takes 40 um more than the north one. At eight contexts the contexts'
+configuration and the S port cross the array through the south channel, whose
+mouth at the central gap overflowed in global routing with equal channels and
+left an ECO's detailed routing short of tracks there (isb_core-grt-11 and
+isb_core-eco-11). Positions are snapped to the 0.48 um site pitch across and
+the 0.42 um track pitch up.
 
 Only Metal5 crosses a bank, and only horizontally, so the central gap is the
 one vertical passage through the array, and the middle rows (banks 2 to 5)
@@ -903,17 +908,17 @@ ends with no overflow at 16% of the routing resources (run isb_core-grt-2).
      - R0
      - 668.64, 1,513.44
      - 2,332.68
-     - north channel (217.9 um)
+     - north channel (197.8 um)
    * - 2, 3
      - MX
      - 668.64, 1,513.44
-     - 1,488.06
+     - 1,508.22
      - north channel
    * - 4, 5
      - R0
      - 668.64, 1,513.44
-     - 855.96
-     - south channel (217.9 um)
+     - 876.12
+     - south channel (238.1 um)
    * - 6, 7
      - MX
      - 668.64, 1,513.44

@@ -90,3 +90,41 @@ global route. The run went on to detailed routing.
      - 48, 17
      - -1.20
      - 722,149
+   * - 11d (trial, south channel 40 um wider than the north, Metal3 25% and Metal5 10%)
+     - 265, 21
+     - -2.72
+     - 738,579
+   * - 11e (trial, south channel 40 um wider than the north, Metal3 20% and Metal5 5%)
+     - 367 (348 of it vertical over the west banks), 16
+     - -0.47
+     - 711,341
+
+A wider south channel (11d, 11e)
+--------------------------------
+
+11c's first ECO round could not finish its detailed route, whose violations
+stayed in the south channel just west of the gap's mouth (isb_core-eco-11).
+The channels were equal (206.58 um each), while the south mouth carries
+about half as much again as the north one (isb_core-grt-10). In two trial
+build folders on d346656, macros.tcl gave the south channel 20 um more and
+the north 20 um less (226.74 and 186.42 um). With the tenth pass's
+adjustments (11d) the horizontal overflow stayed in the south mouth and
+core_clk read -2.72 ns. With 11c's (11e)::
+
+    channels: south 226.74 um, north 186.42 um
+    congestion_picture: 364 records, overflow horizontal 19, vertical 348, peak 14 in a 50 um square
+    Total          4170248        711341           17.06%             0 /  0 /  0
+    global route, slow corner: setup WNS -1.696 ns, TNS -40.90 ns, hold WNS -0.196 ns
+    u_ring_mgr.host_r_next[6]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   14.82   15.30   -0.47 (VIOLATED)
+
+The horizontal overflow in the south mouth fell from 48 to 19 after five
+iterations (runs/isb_core-grt-11e-congestion-5.png). A column of vertical
+overflow over the west banks at x 1,000 to 1,050 um, also seen in 11d, was
+gone after ten iterations (3 left, all cleared after 16). core_clk's worst is
+-0.47 ns at global route against 11c's -1.20 ns, and the slow WNS of the
+report is again a forwarded output. ``make core-checks``, ``make
+scan-sim-place`` and ``make scan-sim-bad`` pass on 11e's placement::
+
+    PASS macros: channels 226.74 and 186.42 um, columns 617.28 um
+
+11e's channels are the flow's from here on. 11e was not routed in detail.

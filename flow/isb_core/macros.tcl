@@ -49,10 +49,12 @@ set array_width [expr {2 * $bank_width + $column_gap}]
 set west_x [snap [expr {($core_left + $core_right - $array_width) / 2}] 0.48 down]
 set east_x [snap [expr {$west_x + $bank_width + $column_gap}] 0.48 up]
 
-# The two channels share what the rows leave of the core height.
+# The two channels share what the rows leave of the core height, the south one 40 um
+# more, since the contexts' configuration and the S port cross the array there.
 set channel [expr {($core_top - $core_bottom - 4 * $bank_height - $back_to_back_gap) / 2}]
+set south_extra 40.0
 set row_67 $core_bottom
-set row_45 [snap [expr {$row_67 + $bank_height + $channel}] 0.42 down]
+set row_45 [snap [expr {$row_67 + $bank_height + $channel + $south_extra / 2}] 0.42 down]
 set row_23 [snap [expr {$row_45 + $bank_height + $back_to_back_gap}] 0.42 up]
 set row_01 [snap [expr {$core_top - $bank_height}] 0.42 down]
 
