@@ -181,7 +181,10 @@ unit tests that catch the mutants surviving at the chip's pins; the hand-off
 views (`make views`).
 
 Open, a row in signoff/pending: unit placement by regions, which this placer
-does not hold. Not done: one `make signoff` in a clean checkout has not run to
+does not hold. Open: the layout and sign-off of the head's RTL (the eleventh
+pass), which has not passed its first ECO round; until it does, the ECO
+rounds and their htx sizes (flow/isb_core/htx_trim.tcl, chosen for the tenth
+pass) are untried on it. Not done: one `make signoff` in a clean checkout has not run to
 its end since the seventh pass. On this 2.0 GHz machine of 15 cores the tenth
 pass's stages took about ten hours from synthesis to the project's checks,
 six of them in the ECO rounds (runs/isb_core-eco-10.rst), and the stage
