@@ -175,18 +175,19 @@ module cut_after_orphan_tb;
         end
     endtask
 
-    // A 64-byte frame (16 payload words) that brings only 12 before its end
-    // word, so that it fails its word count at the close. The end word
-    // carries the CRC of what was sent, so the count is its only fault.
-    task automatic send_short_frame(input [3:0] ep, input [11:0] seq);
+    // A frame of length bytes that brings only payload_words payload words
+    // before its end word, so that it fails its word count at the close. The
+    // end word carries the CRC of what was sent, so the count is its only fault.
+    task automatic send_cut_frame(input [3:0] ep, input [11:0] seq, input [10:0] length,
+                                  input integer payload_words, input [15:0] pattern);
         reg [31:0] header;
         reg [31:0] crc;
         reg [31:0] data;
-        header = {4'd0, seq, ep, 1'b0, 11'd64};
+        header = {4'd0, seq, ep, 1'b0, length};
         crc = crc_step(32'hFFFFFFFF, header);
         send_word(2'b10, header);
-        for (int index = 0; index < 12; index++) begin
-            data = 32'hC0DE_0000 | index;
+        for (int index = 0; index < payload_words; index++) begin
+            data = {pattern, 16'(index)};
             crc = crc_step(crc, data);
             send_word(2'b01, data);
         end
@@ -195,24 +196,16 @@ module cut_after_orphan_tb;
         in_valid = 1'b0;
     endtask
 
+    // A 64-byte frame (16 payload words) with 12 of them
+    task automatic send_short_frame(input [3:0] ep, input [11:0] seq);
+        send_cut_frame(ep, seq, 11'd64, 12, 16'hC0DE);
+    endtask
+
     // A 100-byte frame (25 payload words) that ends after payload_words of
     // them. At one word per cycle its end word fails the count before
     // ring_mgr answers the open, which goes out with the first payload word.
     task automatic send_early_end(input [3:0] ep, input [11:0] seq, input integer payload_words);
-        reg [31:0] header;
-        reg [31:0] crc;
-        reg [31:0] data;
-        header = {4'd0, seq, ep, 1'b0, 11'd100};
-        crc = crc_step(32'hFFFFFFFF, header);
-        send_word(2'b10, header);
-        for (int index = 0; index < payload_words; index++) begin
-            data = 32'hFA11_0000 | index;
-            crc = crc_step(crc, data);
-            send_word(2'b01, data);
-        end
-        send_word(2'b11, ~crc);
-        @(negedge clk);
-        in_valid = 1'b0;
+        send_cut_frame(ep, seq, 11'd100, payload_words, 16'hFA11);
     endtask
 
     // One trial. The link reset enters reset_after core edges after the
