@@ -127,4 +127,10 @@ scan-sim-place`` and ``make scan-sim-bad`` pass on 11e's placement::
 
     PASS macros: channels 226.74 and 186.42 um, columns 617.28 um
 
-11e's channels are the flow's from here on. 11e was not routed in detail.
+11e's channels are the flow's from here on (af26b1a). The pass's own build
+ran ``make isb_core-grt`` on af26b1a (11f) and gave 11e's figures to the
+last digit::
+
+    channels: south 226.74 um, north 186.42 um
+    global route, slow corner: setup WNS -1.696 ns, TNS -40.90 ns, hold WNS -0.196 ns
+    u_ring_mgr.host_r_next[6]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   14.82   15.30   -0.47 (VIOLATED)
