@@ -611,7 +611,8 @@ endpoint number allows 16 contexts at most, which fill 40h to 7Fh. The request
 FIFO behind REQUEST_DROPS grows as well (see Host events).
 
 A write of CTX_BASE holds the new setting until neither the link nor the host
-side is in the middle of a frame of that context, then applies it and resets
+side is in the middle of a frame of that context (on the link side, from its
+first payload word to its end), then applies it and resets
 the context: C, R, READY and RELEASED become 0, and the next frame sets the
 expected sequence number. CTX_BUSY shows the wait. Frames that arrive for a
 busy context are dropped as FRAME_ERRORS, and requests for it get zero-length
@@ -633,8 +634,8 @@ for the frames in that ring.
 Two SPI transfers cannot overlap. A request and an ITP that arrive in one
 hclk cycle cannot happen, since both are events on one bus. Register writes
 from SPI and counter increments in one cycle: the increment is lost if the
-write clears the counter. A CTX_BASE write and a frame start for that context
-in the same cycle: the frame start wins and the write waits.
+write clears the counter. A CTX_BASE write and a frame's first payload word
+for that context in the same cycle: the frame wins and the write waits.
 
 Resets
 ------

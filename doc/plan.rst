@@ -1531,8 +1531,8 @@ bounded), the chip testbench sweeps the stimulus across the change point in
 steps of about one core cycle and checks the interface's outcome in every
 repetition.
 
-When a link reset falls next to a header, the frame may be cut and counted or
-ignored. A request that meets a CTX_BASE write of its endpoint within a few
+When a link reset falls next to a frame's first payload word, the frame may be
+cut and counted or ignored. A request that meets a CTX_BASE write of its endpoint within a few
 cycles may be granted or answered with zero length. A frame that host_rd holds
 when a host reset comes is skipped and counted even if none of it reached the
 bus.
