@@ -113,3 +113,8 @@ isb_core-scan-10,3bd06eb,scan-sim,,,,,,,"four chains of 1791 to 1792 registers s
 isb_chip-antenna-2,3bd06eb (GDS of isb_chip-signoff-10),antenna-gds,,,,,,,"stricter antenna deck (diode credited from the layer that joins it): 4 nets inside isb_core at 200.1 to 200.6 against 200, within the 220 allowed"
 isb_core-release-3,5fe5a15,signoff --release,0.061966,,0.045841,,0,973478,SIGNOFF PASS: 30 passed (release bars); 44 min
 isb_chip-release-3,5fe5a15,signoff --release,0.006992,,0.018915,,0,,SIGNOFF PASS: 31 passed (release bars); levels and DRC black box on isb_core-signoff-10; 62 min
+isb_core-grt-11a,31f32da,5_1_grt,-5.248,-946.40,-1.930,220,,,"eleventh pass; overflow 220 after 5 iterations in the south mouth, cleared after 30; detours through the mouth (runs/isb_core-grt-11.rst)"
+isb_core-grt-11c,d346656,5_1_grt,-1.637,-76.69,-0.199,48,,,"Metal3 keeps 20% and Metal5 5%; cleared after 17; core_clk -1.20 ns (slow WNS includes the forwarded outputs)"
+isb_core-grt-11f,af26b1a,5_1_grt,-1.696,-40.90,-0.196,367,,,"south channel 40 um wider than the north; 348 of the 367 vertical over the west banks, cleared after 16; core_clk -0.47 ns; same figures as the trial 11e"
+isb_core-route-11,d346656,5_3_fillcell,-0.867,-55.42,-0.273,,0,,"detailed route of 11c, 0 violations after two antenna rounds; sign-off's extraction, forwarded outputs aside; first ECO round on it did not converge (runs/isb_core-eco-11.rst)"
+isb_core-route-11f,af26b1a,5_3_fillcell,-1.361,-77.53,-0.549,,0,,"detailed route of 11f in 39 min, 0 violations after two antenna rounds, 4 nets over the antenna ratio; sign-off's extraction, forwarded outputs aside"
