@@ -368,12 +368,17 @@ dict for {name pin} $sram_pins {
 }
 puts "eco: $count SRAM pins buffered"
 
-# Slew and load are repaired with the tree's margins (cts.tcl), then setup, then hold,
-# and both timing repairs keep 0.3 ns of setup as after the tree. Legalizing after
-# each step lets the next one see the cells where they will stay.
+# Slew and load are repaired to the Liberty limits that sign-off checks, then setup,
+# then hold, and both timing repairs keep 0.3 ns of setup as after the tree. Legalizing
+# after each step lets the next one see the cells where they will stay.
+#
+# The tree's tighter margins (1.0 ns, 200 fF, cts.tcl) are not used here. On the
+# eleventh pass's routed database (16 slew and 3 load misses at sign-off's limits) they
+# put in 432 and then 196 buffers on 2,484 nets, setup went from -1.361 to -1.903 ns,
+# 276 of the buffers had to leave the banks (up to 809 um), and the rerouted repeater
+# nets crossed the banks' pin edges, where detailed routing stayed at 44 to 66 Metal4
+# shorts to the banks' supply pins (runs/isb_core-eco-11.rst).
 set ::env(MATCH_CELL_FOOTPRINT) 0
-set_max_transition 1.0 [current_design]
-set_max_capacitance 0.2 [current_design]
 repair_design -verbose
 legalize
 # Each repair step runs a second time on the nets that legalization lengthened: in
@@ -381,8 +386,6 @@ legalize
 # misses at sign-off (6.743 ns, 791 fF) were on such nets.
 report_step "after the first slew, capacitance and fanout repair"
 repair_design -verbose
-set_max_transition 10.0 [current_design]
-set_max_capacitance 10.0 [current_design]
 legalize
 report_step "after slew, capacitance and fanout repair"
 
