@@ -1,10 +1,12 @@
-isb_core-eco-11: the first ECO round of the eleventh pass, on 11c's route
-=========================================================================
+isb_core-eco-11: the first ECO round of the eleventh pass
+========================================================
 
 ``make isb_core-eco`` on the routed database of isb_core-route-11 (11c's
 floorplan, d346656), 8 threads, with sign-off's extraction of that database.
-The round did not finish, and the pass goes back to the floorplan with a
-wider south channel (isb_core-grt-11, 11e).
+The round did not finish, and the pass went back to the floorplan with a
+wider south channel (isb_core-grt-11, 11e). On that floorplan's route
+(isb_core-route-11f) the round stalled the same way, and finished once its
+slew and load repair kept to sign-off's limits (the last two sections).
 
 First try: GRT-0703 in setup repair
 -----------------------------------
@@ -76,10 +78,95 @@ layer), so the shortage lies at the mouth's west corner rather than along
 the whole channel. A wider south channel (11e) gives the mouth more tracks
 and the global route there more room.
 
+11f, first try: the same stall on the wider south channel
+---------------------------------------------------------
+
+``make isb_core-eco`` on isb_core-route-11f (af26b1a), 8 threads, with
+sign-off's extraction of that route (setup -1.361 ns, 311 hold endpoints).
+The repairs ended, by estimate, at::
+
+    after hold repair, slow corner: setup WNS 0.309 ns, TNS 0.00 ns, hold WNS 0.186 ns
+    after hold repair, fast corner: setup WNS 5.158 ns, TNS 0.00 ns, hold WNS 0.100 ns
+    eco: 7275 nets to route again, 0 of them for a diagonal joint
+
+and the incremental global route left::
+
+    Total          3455617        212296            6.14%             8 /  9 / 822
+
+Detailed routing went 25,066, 2,901, 2,337, 111, 71, 67, 67, 56, 52, 52,
+52, 50, 50, 44, 44, 44, 44 and 66 violations, and the run was stopped after
+the 18th iteration. The reports after 10 and 15 iterations hold only shorts,
+nearly all on Metal4 against VDD or VSS over the two R0 banks north of the
+south channel, in the band 10 to 17 um above their pin edge (y 874.7 to
+881.3) and a few 85 to 92 um above it::
+
+    violation type: Short
+    	srcs: net:net27249 net:VDD
+    	bbox = (1227.2600, 874.7150) - (1227.4600, 881.3050) on Layer Metal4
+
+Over a bank Metal4 holds the SRAM's supply pins (2.81 um) between its
+obstructions (2.29 um), 0.26 um apart, so no signal can run on Metal4 there;
+the short above lies on a VDD! pin (1224.93 to 1227.74 um, from the pin edge
+up 38.8 um). The nets in these shorts are repeater nets, most of them made by
+this round: net27665, from wire27666 at (1277.3, 842.9) to wire32611 at
+(621.6, 820.3), both in the south channel, has a global route that leaves the
+channel, climbs the west column to y 1,740 um and comes back down the central
+gap.
+
+Of the round's 1,084 new cells, 597 are repeaters (490 of them in the west
+and east columns), 422 hold cells and 25 SRAM pin buffers. The repeaters come
+from the slew and load repair at the tree's margins (1.0 ns, 200 fF)::
+
+    [INFO RSZ-0038] Inserted 432 buffers in 1473 nets.
+    after the first slew, capacitance and fanout repair, slow corner: setup WNS -1.903 ns, TNS -61.90 ns, hold WNS -0.549 ns
+    after the first slew, capacitance and fanout repair: 100 setup and 290 hold endpoints violated, 48 slew, 999 capacitance and 1 fanout violations, 0 loaded nets without parasitics
+    [INFO RSZ-0038] Inserted 196 buffers in 1011 nets.
+
+while the routed database had 16 slew and 3 load misses at sign-off's
+limits. The first round now repairs slew and load to the Liberty limits that
+sign-off checks and no tighter (eco.tcl), so that it changes few nets beyond
+the ones its timing repairs need.
+
+Of the 311 hold endpoints, 285 are scan enables (SCE) at fast: with the
+flow's constraints (``flow.sdc``, scan_en from 0 ns at the pins, as the plan's
+pin timing gives for shift) the worst is -0.339 ns, at
+``u_buffer.g_channel[0].w_wdata[13]``, whose clock arrives 2.44 ns after the
+edge while scan_en's tree takes 2.04 ns. The slowest scan_en path at slow has
++0.540 ns of setup, so a single delay at the tree's root cannot mend them.
+
+11f, second try: slew and load to sign-off's limits
+---------------------------------------------------
+
+The same round with eco.tcl's slew and load repair at the Liberty limits
+(started 10:29, stage stamp 12:01, 92 min on 8 threads). The slew and load repair
+now puts in 14 cells, the setup repairs 9 buffers and resizes, and hold
+repair 140 hold buffers::
+
+    after setup repair, slow corner: setup WNS 0.321 ns, TNS 0.00 ns, hold WNS -0.549 ns
+    [INFO RSZ-0032] Inserted 140 hold buffers.
+    eco: legalization moved 420 cells (50258 locked), 15 of them over 50 um, farthest 405.9 um
+    after hold repair, slow corner: setup WNS 0.318 ns, TNS 0.00 ns, hold WNS 0.186 ns
+    eco: 4547 nets to route again, 0 of them for a diagonal joint
+    Total          3455769         13541            0.39%             0 /  0 /  0
+
+The incremental global route has no overflow (first try: 822). Detailed
+routing went 7,346, 1,250, 1,087, 19, 3, 3 and 0 violations; the antenna
+rounds found 25 nets (50 diodes), then 1 (1 diode), each routed again to 0
+violations, and then none. The round's own extraction::
+
+    after the ECO, forwarded outputs aside, slow corner: setup WNS -0.298 ns, TNS -2.24 ns, hold WNS 0.195 ns
+    after the ECO, forwarded outputs aside, fast corner: setup WNS 5.179 ns, TNS 0.00 ns, hold WNS -0.038 ns
+    after the ECO, forwarded outputs aside: 25 setup and 21 hold endpoints violated, 1 slew, 0 capacitance and 1 fanout violations, 0 loaded nets without parasitics
+
+The worst setup endpoint is a context's READY count
+(``u_ring_mgr.g_context[3].u_context.ready[13]``, -0.30 ns). The tenth pass's
+first round read -4.237 ns, TNS -864.17 ns, 414 setup endpoints and 128 slew
+misses at this point. The second round (``make isb_core-eco2``) runs on this
+result and its extraction.
+
 Not done
 --------
 
-No ECO round of the eleventh pass has finished, so there is no routed,
-repaired database of it, no sign-off run and no timing view. The second to
-seventh rounds, including the htx sizes of htx_trim.tcl, which were chosen
-for the tenth pass, have not run.
+The second to seventh rounds, including the htx sizes of htx_trim.tcl, which
+were chosen for the tenth pass, are recorded as they finish; until the last
+of them there is no sign-off run and no timing view of the eleventh pass.
