@@ -189,8 +189,10 @@ isb_core-eco4: isb_core-eco3
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO4_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO4_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
 
-# Setup misses that the timing rounds leave, repaired by cell sizes alone on the previous
-# round's extraction (setup_sizes.tcl), made by the last round's script (eco_edit.tcl).
+# Setup misses and endpoints within 0.05 ns that the timing rounds leave, repaired by cell
+# sizes alone on the previous round's extraction (setup_sizes.tcl), made by the last
+# round's script (eco_edit.tcl). With none, the round resizes nothing and passes its
+# input on, routed and extracted.
 # At NUM_EP 8 the second timing round left an SRAM read net routed long and a few
 # host_rd paths, 13 endpoints within 0.31 ns (runs/isb_core-eco-10.rst).
 ECO_SETUP_OUTPUT = 5_4_eco_setup

@@ -4,13 +4,31 @@
 # Buffering, cloning and buffer removal stay off, because each would make new nets
 # that only the placement estimate knows, and those come out slower once routed
 # around the banks (runs/isb_core-eco-10.rst). A resized cell's nets are routed again.
-set misses [sta::endpoint_violation_count max]
-puts "setup_sizes: $misses setup endpoints violated before sizing"
-if {$misses == 0} {
-    error "setup_sizes: no setup miss to repair, so the round is not needed"
+#
+# The round sizes every setup endpoint within its margin (0.05 ns), not only the
+# misses: the eleventh pass's second round ended at a worst setup slack of 0.000 ns at
+# slow. With no endpoint within the margin nothing is resized, the line below says
+# so, and the round still writes its database and extraction, so that the later
+# rounds run on.
+set setup_sizes_margin 0.05
+proc setup_sizes_near {margin} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$path is_unconstrained]} {
+            dict set endpoints [get_full_name [$path pin]] 1
+        }
+    }
+    return [dict size $endpoints]
 }
-
-eco_edit_repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-
-puts "setup_sizes: [sta::endpoint_violation_count max] setup endpoints violated after sizing"
+set misses [sta::endpoint_violation_count max]
+set near [setup_sizes_near $setup_sizes_margin]
+puts "setup_sizes: $misses setup endpoints violated and $near within $setup_sizes_margin ns before sizing"
+if {$near == 0} {
+    puts "setup_sizes: no setup endpoint within the margin, no cell resized"
+} else {
+    eco_edit_repair_timing -setup -setup_margin $setup_sizes_margin -skip_buffering \
+        -skip_gate_cloning -skip_buffer_removal -verbose
+    puts "setup_sizes: [sta::endpoint_violation_count max] setup endpoints violated and\
+        [setup_sizes_near $setup_sizes_margin] within $setup_sizes_margin ns after sizing"
+}
