@@ -164,6 +164,30 @@ first round read -4.237 ns, TNS -864.17 ns, 414 setup endpoints and 128 slew
 misses at this point. The second round (``make isb_core-eco2``) runs on this
 result and its extraction.
 
+Second round (isb_core-eco2)
+----------------------------
+
+``make isb_core-eco2`` (eco.tcl on the first round's result and its own
+extraction), 8 threads, stage stamp 12:59, 59 min. It put in 3 buffers for
+slew and load, 1 for setup with 34 resized cells, and 12 hold buffers::
+
+    after hold repair, slow corner: setup WNS 0.302 ns, TNS 0.00 ns, hold WNS 0.195 ns
+    eco: 1036 nets to route again, 0 of them for a diagonal joint
+    Total          3451160          1909            0.06%             0 /  1 /  1
+
+Detailed routing went 1,888, 370, 307, 7 and 0 violations; one antenna round
+(2 nets, 5 diodes) routed again to 0. Its own extraction::
+
+    after the ECO, forwarded outputs aside, slow corner: setup WNS 0.000 ns, TNS 0.00 ns, hold WNS 0.195 ns
+    after the ECO, forwarded outputs aside, fast corner: setup WNS 5.179 ns, TNS 0.00 ns, hold WNS 0.021 ns
+    after the ECO, forwarded outputs aside: 0 setup and 0 hold endpoints violated, 0 slew, 0 capacitance and 1 fanout violations, 0 loaded nets without parasitics
+
+The worst setup endpoint meets with 0.00 ns
+(``u_ring_mgr.g_context[6].u_context.ready[13]``), and 4 endpoints lie within
+0.05 ns. The sizing round (setup_sizes.tcl) now takes endpoints within its
+margin as well as misses (3dfa897). The tenth pass's second round read
+-0.528 ns with 98 min.
+
 Not done
 --------
 
