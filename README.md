@@ -73,18 +73,19 @@ forward count correction just before a natural one keeps its jitter checks
 and back-channel word. **RTL freeze** for the next pass stands at commit
 31f32da. Every layout and sign-off figure in this README is release 2.0's.
 
-The eleventh pass, on 31f32da, has reached global route on the present
-floorplan. Its first global route overflowed the south mouth of the central
-gap again and cleared it only by detours (core_clk -5.25 ns), so Metal3 and
-Metal5 keep 20% and 5% back for detailed routing (d346656, -1.20 ns). That
-route was detailed-routed clean (isb_core-route-11, -0.867 ns on sign-off's
-extraction), but its first ECO round could not finish its own detailed route:
-94 violations stayed at the south channel's banks just west of the gap
-(isb_core-eco-11). The south channel is now 40 um wider than the north one
-(af26b1a), which took core_clk to -0.47 ns at global route
-(runs/isb_core-grt-11.rst, 11e), and the pass runs again from the floorplan.
-The ECO's setup repairs no longer remove buffers (9d03761), since a removal
-stopped the first try with GRT-0703.
+The eleventh pass, on 31f32da, is in its ECO rounds. Its first global route
+overflowed the south mouth of the central gap and cleared it only by detours
+(core_clk -5.25 ns), so Metal3 and Metal5 keep 20% and 5% back for detailed
+routing (d346656), and the south channel is 40 um wider than the north one
+(af26b1a): core_clk -0.47 ns at global route (runs/isb_core-grt-11.rst, 11f).
+Its detailed route is clean (isb_core-route-11f, -1.361 ns on sign-off's
+extraction). The first ECO round stalled in detailed routing while its slew
+and load repair used the tree's tighter margins, and finished once it kept
+to sign-off's Liberty limits: -0.298 ns at slow on its own extraction
+(isb_core-eco-11f on 2f4975c, runs/isb_core-eco-11.rst; tenth pass: -4.237
+ns). The second round left no setup or hold miss on its own extraction
+(isb_core-eco2-11f on 2f4975c, worst setup 0.000 ns at slow). The later rounds, sign-off at both levels and the
+project's checks of this pass have not run yet.
 
 The first pass (runs isb_core-route-3, isb_core-signoff-1 and
 isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
@@ -182,9 +183,9 @@ views (`make views`).
 
 Open, a row in signoff/pending: unit placement by regions, which this placer
 does not hold. Open: the layout and sign-off of the head's RTL (the eleventh
-pass), which has not passed its first ECO round; until it does, the ECO
-rounds and their htx sizes (flow/isb_core/htx_trim.tcl, chosen for the tenth
-pass) are untried on it. Not done: one `make signoff` in a clean checkout has not run to
+pass), which has passed its first two ECO rounds; the later rounds and their
+htx sizes (flow/isb_core/htx_trim.tcl, chosen for the tenth pass) are untried
+on it. Not done: one `make signoff` in a clean checkout has not run to
 its end since the seventh pass. On this 2.0 GHz machine of 15 cores the tenth
 pass's stages took about ten hours from synthesis to the project's checks,
 six of them in the ECO rounds (runs/isb_core-eco-10.rst), and the stage
