@@ -188,6 +188,31 @@ The worst setup endpoint meets with 0.00 ns
 margin as well as misses (3dfa897). The tenth pass's second round read
 -0.528 ns with 98 min.
 
+Third round (isb_core-eco3)
+---------------------------
+
+``make isb_core-eco3`` (eco_last.tcl on the second round's result and its own
+extraction), 8 threads, stage stamp 13:55, 55 min. No timing repair: chain 3
+now begins on ``u_buffer.g_channel[1].g_bank[0].u_bank.access`` instead of
+``request_wdata[5]`` of bank 2 (119.4 um apart), 6 SRAM inputs within 10% of
+their slew limit are buffered at the pin, and spi_miso's port buffer and last
+shift register are sized up; one hold miss of the edits (-0.047 ns at an
+SRAM data input) was mended by resizing. 18 cells new or changed, 23 nets
+routed again::
+
+    Total          3450314           491            0.01%             0 /  0 /  0
+
+Detailed routing went 343, 248, 242 and 0 violations; one antenna round (1
+net, 2 diodes) routed again to 0. Its own extraction::
+
+    after the last ECO, forwarded outputs aside, slow corner: setup WNS -0.001 ns, TNS -0.00 ns, hold WNS 0.195 ns
+    after the last ECO, forwarded outputs aside, fast corner: setup WNS 5.179 ns, TNS 0.00 ns, hold WNS 0.007 ns
+    after the last ECO, forwarded outputs aside: 1 setup and 0 hold endpoints violated, 0 slew and 0 capacitance violations
+
+The one miss is the second round's worst endpoint, context 6's
+``ready[13]``, now at -0.001 ns. The fourth round repeats the script, and
+the sizing round after it takes that endpoint and those within 0.05 ns.
+
 Not done
 --------
 
