@@ -196,9 +196,9 @@ extraction), 8 threads, stage stamp 13:55, 55 min. No timing repair: chain 3
 now begins on ``u_buffer.g_channel[1].g_bank[0].u_bank.access`` instead of
 ``request_wdata[5]`` of bank 2 (119.4 um apart), 6 SRAM inputs within 10% of
 their slew limit are buffered at the pin, and spi_miso's port buffer and last
-shift register are sized up; one hold miss of the edits (-0.047 ns at an
-SRAM data input) was mended by resizing. 18 cells new or changed, 23 nets
-routed again::
+shift register are sized up. After the edits one SRAM data input read
+-0.047 ns of hold at slow; the hold repair that follows read it at +0.052 ns
+and changed no cell. 18 cells new or changed, 23 nets routed again::
 
     Total          3450314           491            0.01%             0 /  0 /  0
 
