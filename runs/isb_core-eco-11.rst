@@ -213,9 +213,24 @@ The one miss is the second round's worst endpoint, context 6's
 ``ready[13]``, now at -0.001 ns. The fourth round repeats the script, and
 the sizing round after it takes that endpoint and those within 0.05 ns.
 
+Fourth round (isb_core-eco4)
+----------------------------
+
+``make isb_core-eco4`` (eco_last.tcl again, without the chain swap), 8
+threads, stage stamp 14:21, 26 min. No cell input or SRAM input within 10%
+of its slew limit and no long net; 4 cells new or changed and 4 nets routed
+again. Detailed routing went 190, 170, 170 and 0 violations, with no antenna
+violation. Its own extraction::
+
+    after the last ECO, forwarded outputs aside, slow corner: setup WNS -0.001 ns, TNS -0.00 ns, hold WNS 0.195 ns
+    after the last ECO, forwarded outputs aside, fast corner: setup WNS 5.179 ns, TNS 0.00 ns, hold WNS 0.022 ns
+    after the last ECO, forwarded outputs aside: 1 setup and 0 hold endpoints violated, 0 slew and 0 capacitance violations
+
+The sizing round (``make isb_core-eco-setup``) comes next.
+
 Not done
 --------
 
-The second to seventh rounds, including the htx sizes of htx_trim.tcl, which
-were chosen for the tenth pass, are recorded as they finish; until the last
-of them there is no sign-off run and no timing view of the eleventh pass.
+The sizing round, htx structure 4 and the htx sizes of htx_trim.tcl (chosen
+for the tenth pass) have not run; until the last of them there is no
+sign-off run and no timing view of the eleventh pass.

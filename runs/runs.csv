@@ -121,3 +121,4 @@ isb_core-route-11f,af26b1a,5_3_fillcell,-1.361,-77.53,-0.549,,0,,"detailed route
 isb_core-eco-11f,2f4975c,5_4_eco,-0.298,-2.24,-0.038,0,0,,"first ECO round on route-11f in 92 min with slew and load to sign-off's limits: 23 cells for setup, 140 hold buffers, incremental overflow 0, detailed route 0 violations after 7 iterations (first try with the tree's margins: 628 buffers, overflow 822, stalled at 44 to 66 shorts)"
 isb_core-eco2-11f,2f4975c,5_4_eco2,0.000,0.00,0.021,1,0,,"second round in 59 min: 4 new buffers, 34 resized, 12 hold buffers; 1036 nets routed again; 0 setup and 0 hold endpoints on its own extraction, worst setup 0.00 ns (ready[13] of context 6), 4 endpoints within 0.05 ns"
 isb_core-eco3-11f,2f4975c,5_4_eco3,-0.001,-0.00,0.007,0,0,,"last-round script in 55 min: chain 3 start, 6 SRAM inputs buffered, spi_miso path sized; 23 nets routed again; 1 setup endpoint at -0.001 ns (ready[13] of context 6), no hold miss"
+isb_core-eco4-11f,2f4975c,5_4_eco4,-0.001,-0.00,0.022,0,0,,"last-round script again in 26 min: 4 cells new or changed, 4 nets routed again; 1 setup endpoint at -0.001 ns, no hold miss"

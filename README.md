@@ -86,8 +86,9 @@ to sign-off's Liberty limits: -0.298 ns at slow on its own extraction
 ns). The second round left no setup or hold miss on its own extraction
 (isb_core-eco2-11f on 2f4975c, worst setup 0.000 ns at slow), and the third
 round's chain, SRAM-input and spi_miso edits left one endpoint at -0.001 ns
-(isb_core-eco3-11f). The later rounds, sign-off at both levels and the
-project's checks of this pass have not run yet.
+(isb_core-eco3-11f), as did the fourth round (isb_core-eco4-11f). The sizing
+round, the htx rounds, sign-off at both levels and the project's checks of
+this pass have not run yet.
 
 The first pass (runs isb_core-route-3, isb_core-signoff-1 and
 isb_chip-signoff-1) and the second pass's failures (isb_core-signoff-2,
@@ -185,7 +186,7 @@ views (`make views`).
 
 Open, a row in signoff/pending: unit placement by regions, which this placer
 does not hold. Open: the layout and sign-off of the head's RTL (the eleventh
-pass), which has passed its first three ECO rounds; the later rounds and their
+pass), which has passed its first four ECO rounds; the later rounds and their
 htx sizes (flow/isb_core/htx_trim.tcl, chosen for the tenth pass) are untried
 on it. Not done: one `make signoff` in a clean checkout has not run to
 its end since the seventh pass. On this 2.0 GHz machine of 15 cores the tenth
