@@ -129,3 +129,5 @@ isb_core-eco6-11f,82693e2,5_4_eco6,0.087,0.00,0.022,,0,,"57 htx cells resized in
 isb_core-eco7-11f,97d29f9,5_4_eco7,0.087,0.00,0.022,,0,,"last edits in 34 min: core_clk's south trunk turned from MX to its R0 row (PSM-0069 in the final stage's first try) and 6 htx cells of htx_data[3] and [4] resized; 16 nets routed again, antenna rounds 2 and 0 nets; no setup, hold, slew or capacitance miss, forwarded outputs aside"
 isb_core-signoff-11,ae6519d (layout flow 97d29f9),signoff --record,-1.445054,,0.056201,,0,967866,"SIGNOFF FAIL: 28 passed, failed slack (2 of 39 items): setup/shift/slow -1.4451 ns on htx_fifo rd_bin to rd_gray under the bound between test trees, output_setup/shift/slow -1.2754 ns at spi_miso (22 of 31 outputs); func setup +0.087377 ns, htx window per edge +0.075153 / +0.056201 ns at slow, hold +0.099764 ns at fast; LVS, DRC, IR, routing, clocks pass; recorded figures not kept in runs/signoff.csv"
 isb_core-shift-check-11,da41181,signoff --only slack,-1.2754,,0.056201,,,,"same layout with shift.sdc's bound set between each tree's registers: setup/shift/slow +4.3483 ns on a crossing still bounded; output_setup/shift/slow -1.2754 ns remains (SIGNOFF FAIL, slack only)"
+isb_core-shift-feed (what-if),98d3988,sta (scripts/shift_whatif.tcl),1.650,,,,,,"shift at slow on isb_core-eco-parasitics' layout and extraction with flow/isb_core/shift_feed.tcl, the edits' nets estimated: 23 to 0 of 31 outputs missing (spi_miso -1.513 to +1.650 ns); func worst setup unchanged, worst hold within 3 ps"
+isb_core-shift-feed (trial round),98d3988 with a trial wrapper that reports hold instead of stopping,5_4_eco8 on 5_3_fillcell (stopped),,,,,0,,"12 buffers legalized, none off a bank; 68 nets routed again, 0 violations after four iterations; antenna round 1 (4 nets) unfinished at hand-in, no database written"

@@ -27,34 +27,49 @@ isb_chip-signoff-10 at 3bd06eb, SIGNOFF PASS; release runs at 5fe5a15,
 runs/release-2.0.rst). The head of the repository is the eleventh pass: the
 RTL frozen at 31f32da, which mends three faults of release 2.0's RTL, placed,
 routed and taken through eight ECO rounds to GDS (layout flow at 97d29f9). It
-is **not signed off**: isb_core-signoff-11 (`--record`) ends SIGNOFF FAIL on
-two shift-mode setup items at slow, while every other check passes
+is **not signed off**. isb_core-signoff-11 (`--record`) ended SIGNOFF FAIL on
+two shift-mode setup items at slow, while every other check passed
 (runs/isb_core-signoff-11.rst):
 
 - the functional paths of htx_fifo's read pointer (rd_bin to rd_gray and
   rd_bin) missed by up to 1.445 ns the 11.428 ns bound that shift.sdc meant
   for paths between test trees. core_clk reaches every register through the
   test clock muxes too, so the bound, written by clock, also held paths inside
-  one tree; the tenth pass had met it by 0.709 ns. shift.sdc now sets it
-  between each tree's registers (da41181), and `signoff run --only slack` on
-  the same layout reads +4.348 ns for shift setup at slow
-  (build/signoff/shift-check, recorded in runs/isb_core-signoff-11.rst);
-- the shift output budgets miss by up to 1.275 ns at spi_miso, 0.510 ns at
-  htx_clk and 0.432 ns at the htx data (22 of 31 outputs), still after that
-  mend: the tree's root stands in the south channel, 2.1 mm from the core_clk
-  port, which reaches it through seven repeaters, 0.9 ns later than in the
-  tenth pass. Mending it needs the root near the port, at the tree stage or
-  in the routed tree.
+  one tree. shift.sdc sets it between each tree's registers since da41181,
+  and `signoff run --only slack` on the same layout reads +4.348 ns for shift
+  setup at slow (isb_core-shift-check-11);
+- the shift output budgets miss by up to 1.2754 ns at spi_miso, 0.510 ns at
+  htx_clk and 0.432 ns at the htx data (22 of 31 outputs), also after that
+  mend. core_clk reaches the test-clock muxes' A1 inputs through its whole
+  tree, whose root stands in the south channel: about 4.3 ns after the port
+  at slow by placement estimate (runs/isb_core-shift-feed.rst).
 
-The ECO rounds time func only (flow.sdc), so neither showed before sign-off.
+These misses are rows in signoff/pending with their figures, at both levels:
+the output budgets (isb_chip-signoff-11 reads -1.2618 ns at spi_miso through
+isb_core's timing view), the chip's levels row, and the record items, since
+runs/signoff.csv still holds release 2.0's figures (setup slack, excepted
+endpoints and wire length of isb_core, setup slack of the chip). They cover
+every item on which `make signoff` failed at 43a233f; `make signoff` has not
+been run to its end at this commit.
+
+The mend of the output budgets, flow/isb_core/shift_feed.tcl, feeds the three
+A1 inputs from core_clk's port chain through 12 repeaters. On the routed
+database before the ECO rounds, with the edits' nets estimated, it takes the
+outputs from 23 misses to none at slow (spi_miso -1.513 to +1.650 ns) and
+leaves func timing within 3 ps (runs/isb_core-shift-feed.rst). It is the
+stage isb_core-eco8 of flow/flow.mk, which times its result in shift and
+fails on a miss; the stage is **not yet in the chain**: `make isb_core-final`
+still reads isb_core-eco7, so the head builds isb_core-signoff-11's layout.
+The ECO rounds before it time func only (flow.sdc).
+
 Flat timing of both netlists (`make flat-timing`) passes shift at slow with
 spi_miso at +3.76 ns against the chip's budget, where sign-off through the
 timing view reads -1.262 ns; the difference has not been traced, and
-sign-off's figure stands. isb_chip-signoff-11 (run without `--record`) fails
+sign-off's figure stands. isb_chip-signoff-11 (run without `--record`) failed
 on the same output budgets, seen through isb_core's timing view, and on
-levels and record, which follow from them; its other checks pass, among them
-DRC, LVS and the htx window at the chip pins (+0.009 / +0.011 ns at slow).
-Every figure of the table below is release 2.0's unless a row names an
+levels and record, which follow from them; its other checks passed, among
+them DRC, LVS and the htx window at the chip pins (+0.009 / +0.011 ns at
+slow). Every figure of the table below is release 2.0's unless a row names an
 eleventh-pass run.
 
 The three mends, each with a case in the chip testbench that fails on
@@ -209,10 +224,12 @@ cell arrays outside the keep-out, checked on the GDS (`make keepout-gds`);
 unit tests that catch the mutants surviving at the chip's pins; the hand-off
 views (`make views`).
 
-Open, a row in signoff/pending: unit placement by regions, which this placer
-does not hold. Open: sign-off of the head's RTL (the eleventh pass), whose
-isb_core-signoff-11 fails on the shift output budgets (see the status);
-isb_chip-signoff-11 fails with it.
+Open, rows in signoff/pending: unit placement by regions, which this placer
+does not hold; the eleventh pass's shift output budgets at both levels, the
+chip's levels row and the record items that follow from them (see the
+status). Open: the stage isb_core-eco8 (flow/isb_core/shift_feed.tcl), to be
+run on isb_core-eco7 and put into the chain, then sign-off of both levels
+with `--record`, the project's checks and the hand-off views of the result.
 Not done: one `make signoff` in a clean checkout has not run
 to its end since the seventh pass. On this 2.0 GHz machine of 15 cores a pass
 takes about ten hours from synthesis to the project's checks, five to six of
@@ -363,7 +380,18 @@ Known weaknesses:
   against the per-edge budget of htx_window.sdc, not against the first
   symmetric +/-0.25 ns, which it misses by design.
 - The ECO rounds time func only (flow.sdc): shift-mode timing is first seen
-  at sign-off, where the eleventh pass failed its shift output budgets.
+  at sign-off, where the eleventh pass failed its shift output budgets. Only
+  isb_core-eco8 times its result in shift (output budgets at slow); hold in
+  shift is left to sign-off.
+- The output budget mend (isb_core-eco8) was judged on the routed database
+  before the ECO rounds with placement estimates for its nets; a trial round
+  there legalized it and routed it without violation, but its antenna round
+  did not end and its routed timing was not measured
+  (runs/isb_core-shift-feed.rst). It has not run on isb_core-eco7's database,
+  which it will edit. It removes the A1 pins from three core_clk
+  tree nets and loads the port chain with one more buffer input, so func
+  latencies below those nets move by a few ps, where the eleventh pass holds
+  +0.022 ns of hold on the last round's own extraction.
 - scripts/shift_crossings.tcl (`make shift-crossings`) still lists the paths
   between test trees by clock, as shift.sdc bounded them before da41181, so
   its list also holds paths inside one tree.
@@ -463,6 +491,9 @@ keepout-gds`). `scripts/region_latency.tcl` reports core_clk's latency
 per register region on a database, for judging the clock trees, and
 `scripts/htx_whatif.tcl` reports the htx window pin by pin and edge by edge on
 a sign-off run, with optional edits at `isb_core` (a report, not a check).
+`scripts/shift_whatif.tcl` reports isb_core's output slacks and worst setup
+and hold in one mode at one corner on a routed database, with optional edits;
+the stage isb_core-eco8 uses it as a check of its shift output budgets.
 
 | folder | contents |
 |---|---|
