@@ -120,7 +120,7 @@ isb_core-grt: isb_core-cts
 
 # Detailed route, the final database and the GDS of isb_core. Detailed routing runs on
 # eight threads, pinned here so that it repeats.
-.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco-setup isb_core-eco5 isb_core-eco6 isb_core-eco7 isb_core-final isb_core-views
+.PHONY: isb_core-route isb_core-eco isb_core-eco2 isb_core-eco3 isb_core-eco4 isb_core-eco-setup isb_core-eco5 isb_core-eco6 isb_core-eco7 isb_core-eco8 isb_core-final isb_core-views
 
 isb_core-route: isb_core-grt
 	scripts/stage.sh isb_core-route "build/stamps/isb_core-grt $(CORE_ROUTE_INPUTS)" \
@@ -232,43 +232,41 @@ isb_core-eco6: isb_core-eco5
 # previous round's own extraction: cells whose orientation does not suit their row,
 # turned (row_orient.tcl; in the eleventh pass core_clk's south trunk stood MX on an R0
 # row, its rails on the row's opposite rails), and the htx cells whose window routing
-# moved (htx_trim_routed.tcl). Its SPEF is the one the views carry.
-ECO_LAST = 5_4_eco7
+# moved (htx_trim_routed.tcl).
+ECO7_OUTPUT = 5_4_eco7
 isb_core-eco7: isb_core-eco6
 	scripts/stage.sh isb_core-eco7 "build/stamps/isb_core-eco6 flow/isb_core/eco_edit.tcl flow/isb_core/last_edits.tcl flow/isb_core/row_orient.tcl flow/isb_core/htx_trim_routed.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
-	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO6_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=last_edits.tcl \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO7_OUTPUT).odb; \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO6_OUTPUT) ECO_OUTPUT=$(ECO7_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=last_edits.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO6_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO6_OUTPUT)_fast.spef run \
-	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
-	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; cp $(CORE_RESULTS)/$(ECO_LAST).odb $(CORE_RESULTS)/5_route.odb"
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO7_OUTPUT); \
+	    test -f $(CORE_RESULTS)/$(ECO7_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO7_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
 
 # The test-clock muxes' A1 inputs fed from core_clk's port chain (shift_feed.tcl), made
 # by the last round's script (eco_edit.tcl) on the last edits' own extraction, for the
 # shift output budgets, which count the clock's latency from the port. The round times
 # func only, so its result is then timed in shift at slow (scripts/shift_whatif.tcl),
-# and the stage fails while an output misses its budget.
-# Not yet in the chain: isb_core-final still reads isb_core-eco7's database
-# (runs/isb_core-shift-feed.rst).
-ECO8_OUTPUT = 5_4_eco8
+# and the stage fails while an output misses its budget (runs/isb_core-shift-feed.rst).
+# Its SPEF is the one the views carry.
+ECO_LAST = 5_4_eco8
 SHIFT_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CORE_WORK)/lib/$(SRAM_VIEW)_slow_1p08V_125C.lib
-.PHONY: isb_core-eco8
 isb_core-eco8: isb_core-eco7
 	scripts/stage.sh isb_core-eco8 "build/stamps/isb_core-eco7 flow/isb_core/eco_edit.tcl flow/isb_core/shift_feed.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl flow/isb_core/shift.sdc scripts/shift_whatif.tcl" \
-	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO8_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO_LAST) ECO_OUTPUT=$(ECO8_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=shift_feed.tcl \
-	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO_LAST)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO_LAST)_fast.spef run \
-	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO8_OUTPUT); \
-	    test -f $(CORE_RESULTS)/$(ECO8_OUTPUT).odb; \
-	    LIBS='$(SHIFT_LIBS_slow)' ODB=$(CORE_RESULTS)/$(ECO8_OUTPUT).odb SPEF=$(CORE_RESULTS)/$(ECO8_OUTPUT)_slow.spef \
+	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO7_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=shift_feed.tcl \
+	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO7_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO7_OUTPUT)_fast.spef run \
+	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
+	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
+	    LIBS='$(SHIFT_LIBS_slow)' ODB=$(CORE_RESULTS)/$(ECO_LAST).odb SPEF=$(CORE_RESULTS)/$(ECO_LAST)_slow.spef \
 	      SDC=flow/isb_core/shift.sdc CORNER=slow openroad -no_init -no_splash -exit scripts/shift_whatif.tcl \
-	      | tee $(CORE_WORK)/$(ECO8_OUTPUT)_shift.log; \
-	    grep -q '^shift_whatif: 0 of [0-9]* outputs miss setup' $(CORE_WORK)/$(ECO8_OUTPUT)_shift.log"
+	      | tee $(CORE_WORK)/$(ECO_LAST)_shift.log; \
+	    grep -q '^shift_whatif: 0 of [0-9]* outputs miss setup' $(CORE_WORK)/$(ECO_LAST)_shift.log"
 
 # The fillers at the row ends beside the keep-out are cut back by one site first
 # (keepout_fillers.tcl), since their NWell and pSD reach past their outline.
-isb_core-final: isb_core-eco7
-	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco7 flow/isb_core/keepout_fillers.tcl" \
+isb_core-final: isb_core-eco8
+	scripts/stage.sh isb_core-final "build/stamps/isb_core-eco8 flow/isb_core/keepout_fillers.tcl" \
 	  bash -c "KEEPOUT_INPUT=$(CORE_RESULTS)/$(ECO_LAST).odb KEEPOUT_OUTPUT=$(CORE_RESULTS)/5_route.odb \
 	    openroad -no_init -no_splash -exit flow/isb_core/keepout_fillers.tcl && \
 	    $(CORE_ORFS) do-finish && $(CORE_ORFS) do-gds"

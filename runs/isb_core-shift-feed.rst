@@ -6,9 +6,8 @@ The eleventh pass misses its shift output budgets at slow on 22 of 31 outputs
 to -0.432 ns; the chip through isb_core's timing view -1.2618 ns at spi_miso),
 rows in signoff/pending. This record gives the cause, the mend
 (flow/isb_core/shift_feed.tcl, stage isb_core-eco8 of flow/flow.mk) and what
-was run of it. The stage is not yet in the chain: ``make isb_core-final``
-still reads isb_core-eco7's database, so the layout that the head of the
-repository builds is the one of isb_core-signoff-11.
+was run of it. The stage is the last ECO round: ``make isb_core-final``
+reads its database.
 
 Cause
 -----

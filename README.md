@@ -57,10 +57,11 @@ A1 inputs from core_clk's port chain through 12 repeaters. On the routed
 database before the ECO rounds, with the edits' nets estimated, it takes the
 outputs from 23 misses to none at slow (spi_miso -1.513 to +1.650 ns) and
 leaves func timing within 3 ps (runs/isb_core-shift-feed.rst). It is the
-stage isb_core-eco8 of flow/flow.mk, which times its result in shift and
-fails on a miss; the stage is **not yet in the chain**: `make isb_core-final`
-still reads isb_core-eco7, so the head builds isb_core-signoff-11's layout.
-The ECO rounds before it time func only (flow.sdc).
+stage isb_core-eco8 of flow/flow.mk, the last ECO round, on isb_core-eco7's
+database; it times its result in shift and fails on a miss. `make
+isb_core-final` reads its database, so the head builds a layout that differs
+from isb_core-signoff-11's by these edits, and that layout has **not been
+signed off**. The ECO rounds before it time func only (flow.sdc).
 
 Flat timing of both netlists (`make flat-timing`) passes shift at slow with
 spi_miso at +3.76 ns against the chip's budget, where sign-off through the
@@ -227,9 +228,9 @@ views (`make views`).
 Open, rows in signoff/pending: unit placement by regions, which this placer
 does not hold; the eleventh pass's shift output budgets at both levels, the
 chip's levels row and the record items that follow from them (see the
-status). Open: the stage isb_core-eco8 (flow/isb_core/shift_feed.tcl), to be
-run on isb_core-eco7 and put into the chain, then sign-off of both levels
-with `--record`, the project's checks and the hand-off views of the result.
+status). Open: the layout with the stage isb_core-eco8
+(flow/isb_core/shift_feed.tcl) in the chain, its sign-off at both levels with
+`--record`, the project's checks and the hand-off views of the result.
 Not done: one `make signoff` in a clean checkout has not run
 to its end since the seventh pass. On this 2.0 GHz machine of 15 cores a pass
 takes about ten hours from synthesis to the project's checks, five to six of
