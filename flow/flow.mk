@@ -136,6 +136,11 @@ isb_core-route: isb_core-grt
 # this kind, overran on a 2.0 GHz one: its antenna round was still routing at 120 min
 # (runs/rebuild.rst).
 ECO_LIMIT = 240m
+# Threads of the ECO rounds from the fourth on. Each round's result repeats at its own
+# count; the first three run on 8, as their detailed routes were made, and the later
+# ones on 14 of the machine's 15 cores, since their detailed routes work over the whole
+# block for each iteration (20 min and more on 8 threads at 2.0 GHz).
+ECO_THREADS = 14
 ECO_PARASITICS = build/signoff/eco-parasitics
 .PHONY: isb_core-eco-parasitics
 isb_core-eco-parasitics: isb_core-route
@@ -184,7 +189,7 @@ ECO4_OUTPUT = 5_4_eco4
 isb_core-eco4: isb_core-eco3
 	scripts/stage.sh isb_core-eco4 "build/stamps/isb_core-eco3 flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO3_OUTPUT) ECO_OUTPUT=$(ECO4_OUTPUT) ECO_CHAIN_STARTS=0 \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO3_OUTPUT) ECO_OUTPUT=$(ECO4_OUTPUT) ECO_CHAIN_STARTS=0 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO3_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO3_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_last.tcl RUN_LOG_NAME_STEM=$(ECO4_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO4_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO4_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -199,7 +204,7 @@ ECO_SETUP_OUTPUT = 5_4_eco_setup
 isb_core-eco-setup: isb_core-eco4
 	scripts/stage.sh isb_core-eco-setup "build/stamps/isb_core-eco4 flow/isb_core/eco_edit.tcl flow/isb_core/setup_sizes.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO_SETUP_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=setup_sizes.tcl \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO4_OUTPUT) ECO_OUTPUT=$(ECO_SETUP_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=setup_sizes.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO4_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO4_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_SETUP_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO_SETUP_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -211,7 +216,7 @@ ECO5_OUTPUT = 5_4_eco5
 isb_core-eco5: isb_core-eco-setup
 	scripts/stage.sh isb_core-eco5 "build/stamps/isb_core-eco-setup flow/isb_core/eco_htx.tcl flow/isb_core/htx_structure4.tcl flow/isb_core/htx_eco.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO_SETUP_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO_SETUP_OUTPUT) ECO_OUTPUT=$(ECO5_OUTPUT) ECO_CHAIN_STARTS=0 \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO_SETUP_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO_SETUP_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_htx.tcl RUN_LOG_NAME_STEM=$(ECO5_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO5_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO5_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -223,7 +228,7 @@ ECO6_OUTPUT = 5_4_eco6
 isb_core-eco6: isb_core-eco5
 	scripts/stage.sh isb_core-eco6 "build/stamps/isb_core-eco5 flow/isb_core/eco_edit.tcl flow/isb_core/htx_trim.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO6_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO5_OUTPUT) ECO_OUTPUT=$(ECO6_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=htx_trim.tcl \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO5_OUTPUT) ECO_OUTPUT=$(ECO6_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=htx_trim.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO5_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO5_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO6_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO6_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO6_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -237,7 +242,7 @@ ECO7_OUTPUT = 5_4_eco7
 isb_core-eco7: isb_core-eco6
 	scripts/stage.sh isb_core-eco7 "build/stamps/isb_core-eco6 flow/isb_core/eco_edit.tcl flow/isb_core/last_edits.tcl flow/isb_core/row_orient.tcl flow/isb_core/htx_trim_routed.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO7_OUTPUT).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO6_OUTPUT) ECO_OUTPUT=$(ECO7_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=last_edits.tcl \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO6_OUTPUT) ECO_OUTPUT=$(ECO7_OUTPUT) ECO_CHAIN_STARTS=0 ECO_EDIT=last_edits.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO6_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO6_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO7_OUTPUT); \
 	    test -f $(CORE_RESULTS)/$(ECO7_OUTPUT).odb; cp $(CORE_RESULTS)/$(ECO7_OUTPUT).odb $(CORE_RESULTS)/5_route.odb"
@@ -254,7 +259,7 @@ SHIFT_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 isb_core-eco8: isb_core-eco7
 	scripts/stage.sh isb_core-eco8 "build/stamps/isb_core-eco7 flow/isb_core/eco_edit.tcl flow/isb_core/shift_feed.tcl flow/isb_core/eco_last.tcl flow/isb_core/off_banks.tcl flow/isb_core/corner_slack.tcl flow/isb_core/dont_touch_nets.tcl flow/isb_core/shift.sdc scripts/shift_whatif.tcl" \
 	  bash -c "set -e -o pipefail; rm -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
-	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=8 ECO_INPUT=$(ECO7_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=shift_feed.tcl \
+	    timeout --kill-after=60 $(ECO_LIMIT) $(CORE_ORFS) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO7_OUTPUT) ECO_OUTPUT=$(ECO_LAST) ECO_CHAIN_STARTS=0 ECO_EDIT=shift_feed.tcl \
 	      ECO_SPEF_SLOW=$(CORE_RESULTS)/$(ECO7_OUTPUT)_slow.spef ECO_SPEF_FAST=$(CORE_RESULTS)/$(ECO7_OUTPUT)_fast.spef run \
 	      RUN_SCRIPT=$(CURDIR)/flow/isb_core/eco_edit.tcl RUN_LOG_NAME_STEM=$(ECO_LAST); \
 	    test -f $(CORE_RESULTS)/$(ECO_LAST).odb; \
