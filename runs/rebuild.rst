@@ -188,3 +188,70 @@ took 82 min.
 
 Not run in rebuild-2 or rebuild-3: ECO rounds 2 to 6, final, views, the chip's
 stages, both sign-off runs, the scan simulation and the project's checks.
+
+rebuild-4: the eleventh pass from an empty build folder at 67f834e
+------------------------------------------------------------------
+
+The build folder of the eleventh pass was gone, so `make isb_core-views` at
+67f834e (the head's flow, with isb_core-eco8 as the last ECO round) began from
+an empty build folder at 00:04 on a machine of the same kind (15 cores,
+2445 MHz in /proc/cpuinfo). Each stage's figures are read from its own log
+(build/isb_core/logs/ihp-sg13g2/isb_core/base) and compared with the rows of
+runs/runs.csv for the eleventh pass (11f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished
+     - figures against the eleventh pass
+   * - isb_core-synth to -grt
+     - 00:22
+     - 4 threads
+   * - isb_core-route
+     - 01:00
+     - ``Elapsed time: 38:04.76``; on sign-off's extraction, forwarded outputs
+       aside, ``setup WNS -1.361 ns, TNS -77.53 ns, hold WNS -0.549 ns`` at
+       slow, as isb_core-route-11f
+   * - isb_core-eco-parasitics
+     - 01:10
+     - (its SPEF is the ECO's input only)
+   * - isb_core-eco (8 threads)
+     - 02:20
+     - ``setup WNS -0.298 ns, TNS -2.24 ns`` at slow, ``hold WNS -0.038 ns``
+       at fast, 25 setup and 21 hold endpoints; antenna rounds 25 and 1 nets;
+       as isb_core-eco-11f
+   * - isb_core-eco2 (8 threads)
+     - 03:07
+     - ``setup WNS 0.000 ns``, ``hold WNS 0.021 ns`` at fast, 0 setup and 0
+       hold endpoints, 1036 nets routed again; as isb_core-eco2-11f
+   * - isb_core-eco3 (8 threads)
+     - 04:00
+     - ``setup WNS -0.001 ns`` at slow, ``hold WNS 0.007 ns`` at fast, 1 setup
+       endpoint; as isb_core-eco3-11f
+   * - isb_core-eco4 (14 threads)
+     - 04:14
+     - ``setup WNS -0.001 ns`` at slow, ``hold WNS 0.022 ns`` at fast, 1 setup
+       endpoint, 4 nets routed again; as isb_core-eco4-11f on 8 threads
+   * - isb_core-eco-setup (14 threads)
+     - 04:29
+     - ``setup WNS 0.087 ns`` at slow, ``hold WNS 0.022 ns`` at fast, 4 cells
+       changed, 12 nets routed again, no setup, hold, slew or capacitance
+       miss; as isb_core-eco-setup-11f2
+   * - isb_core-eco5 (14 threads)
+     - 05:00
+     - ``setup WNS 0.087 ns``, ``hold WNS 0.022 ns``, 109 cells new or
+       changed, 249 nets routed again, antenna rounds 2 and 0 nets; as
+       isb_core-eco5-11f
+   * - isb_core-eco6 (14 threads)
+     - 05:38
+     - ``setup WNS 0.087 ns``, ``hold WNS 0.022 ns``, 57 cells new or
+       changed, 163 nets routed again, antenna rounds 1 and 1 nets and a third
+       route; no setup, hold, slew or capacitance miss; as isb_core-eco6-11f
+
+isb_core-eco7 began at 05:38 and was stopped unfinished, with the run, so
+that the work could be handed in between runs; no stamp past isb_core-eco6
+was written. Not run in rebuild-4: isb_core-eco7, isb_core-eco8 with its
+shift check, isb_core-final, the views, the chip's stages, both sign-off
+runs, the scan simulation and the project's checks. The stages through
+isb_core-eco6 took 5 h 34 min, the rounds on 14 threads 14 to 38 min each.

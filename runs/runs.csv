@@ -131,3 +131,4 @@ isb_core-signoff-11,ae6519d (layout flow 97d29f9),signoff --record,-1.445054,,0.
 isb_core-shift-check-11,da41181,signoff --only slack,-1.2754,,0.056201,,,,"same layout with shift.sdc's bound set between each tree's registers: setup/shift/slow +4.3483 ns on a crossing still bounded; output_setup/shift/slow -1.2754 ns remains (SIGNOFF FAIL, slack only)"
 isb_core-shift-feed (what-if),98d3988,sta (scripts/shift_whatif.tcl),1.650,,,,,,"shift at slow on isb_core-eco-parasitics' layout and extraction with flow/isb_core/shift_feed.tcl, the edits' nets estimated: 23 to 0 of 31 outputs missing (spi_miso -1.513 to +1.650 ns); func worst setup unchanged, worst hold within 3 ps"
 isb_core-shift-feed (trial round),98d3988 with a trial wrapper that reports hold instead of stopping,5_4_eco8 on 5_3_fillcell (stopped),,,,,0,,"12 buffers legalized, none off a bank; 68 nets routed again, 0 violations after four iterations; antenna round 1 (4 nets) unfinished at hand-in, no database written"
+rebuild-4,67f834e,make isb_core-views (empty build folder),0.087,0.00,0.022,,,,"eleventh pass with isb_core-eco8 in the chain: synthesis to isb_core-eco6 in 5 h 34 min, each stage with the figures of its eleventh-pass run (route -1.361 ns, eco -0.298, eco2 0.000, eco3 and eco4 -0.001, eco-setup to eco6 +0.087 ns at slow, hold +0.022 ns at fast); isb_core-eco7 stopped unfinished at hand-in (runs/rebuild.rst)"

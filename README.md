@@ -24,12 +24,17 @@ at the southeast corner.*
 **Status.** Release 2.0, the tenth pass on the RTL of bd80040, is the last
 release and the last layout signed off at both levels (isb_core-signoff-10 and
 isb_chip-signoff-10 at 3bd06eb, SIGNOFF PASS; release runs at 5fe5a15,
-runs/release-2.0.rst). The head of the repository is the eleventh pass: the
-RTL frozen at 31f32da, which mends three faults of release 2.0's RTL, placed,
-routed and taken through eight ECO rounds to GDS (layout flow at 97d29f9). It
-is **not signed off**. isb_core-signoff-11 (`--record`) ended SIGNOFF FAIL on
-two shift-mode setup items at slow, while every other check passed
-(runs/isb_core-signoff-11.rst):
+runs/release-2.0.rst). Release 2.0, the tenth pass of commit 3bd06eb, is
+thus the **last finished and signed-off layout**. The head of the repository
+is the eleventh pass, on the RTL frozen at 31f32da, which mends three faults
+of release 2.0's RTL, and its layout is **neither finished nor signed off**.
+Its last finished stage is isb_core-eco6, made by the files of commit
+67f834e from an empty build folder (rebuild-4, runs/rebuild.rst); the flow's
+files are unchanged since. The layout of the eleventh pass without the mend
+of its shift output budgets was placed, routed and taken through eight ECO
+rounds to GDS with the layout flow of 97d29f9, and isb_core-signoff-11
+(`--record`) ended SIGNOFF FAIL on it on two shift-mode setup items at slow,
+while every other check passed (runs/isb_core-signoff-11.rst):
 
 - the functional paths of htx_fifo's read pointer (rd_bin to rd_gray and
   rd_bin) missed by up to 1.445 ns the 11.428 ns bound that shift.sdc meant
@@ -60,8 +65,14 @@ leaves func timing within 3 ps (runs/isb_core-shift-feed.rst). It is the
 stage isb_core-eco8 of flow/flow.mk, the last ECO round, on isb_core-eco7's
 database; it times its result in shift and fails on a miss. `make
 isb_core-final` reads its database, so the head builds a layout that differs
-from isb_core-signoff-11's by these edits, and that layout has **not been
-signed off**. The ECO rounds before it time func only (flow.sdc).
+from isb_core-signoff-11's by these edits. That layout has **not been
+finished**: rebuild-4 ran the chain at 67f834e from synthesis through
+isb_core-eco6, each stage with the same figures as the eleventh pass's own
+run of it, and was stopped there so that the work could be handed in between
+runs. isb_core-eco7 (the last edits), isb_core-eco8 and its shift check, isb_core-final, the
+views, the chip's stages, sign-off of both levels with `--record` and the
+project's checks have not run on it. The ECO rounds before isb_core-eco8
+time func only (flow.sdc).
 
 Flat timing of both netlists (`make flat-timing`) passes shift at slow with
 spi_miso at +3.76 ns against the chip's budget, where sign-off through the
@@ -229,15 +240,18 @@ Open, rows in signoff/pending: unit placement by regions, which this placer
 does not hold; the eleventh pass's shift output budgets at both levels, the
 chip's levels row and the record items that follow from them (see the
 status). Open: the layout with the stage isb_core-eco8
-(flow/isb_core/shift_feed.tcl) in the chain, its sign-off at both levels with
+(flow/isb_core/shift_feed.tcl) in the chain, of which rebuild-4 finished the
+stages through isb_core-eco6, its sign-off at both levels with
 `--record`, the project's checks and the hand-off views of the result.
 Not done: one `make signoff` in a clean checkout has not run
-to its end since the seventh pass. On this 2.0 GHz machine of 15 cores a pass
+to its end since the seventh pass. On a machine of 15 cores a pass
 takes about ten hours from synthesis to the project's checks, five to six of
-them in the ECO rounds (runs/isb_core-eco-10.rst, runs/isb_core-eco-11.rst),
-and the stage stamps let it resume on a kept build folder. An earlier rebuild
-of release 1.0's sources made the same databases and ECO results, but none
-has reached the end (runs/rebuild.rst).
+them in the ECO rounds (runs/isb_core-eco-10.rst, runs/isb_core-eco-11.rst;
+rebuild-4 took 5 h 34 min from synthesis to isb_core-eco6),
+and the stage stamps let it resume on a kept build folder. The rebuild of
+release 1.0's sources made the same databases and ECO results, and rebuild-4
+gave each stage through isb_core-eco6 the figures of the eleventh pass's own
+run of it, but no rebuild has reached the end (runs/rebuild.rst).
 
 No ECO script of the tenth pass has become unneeded: every round of its chain
 runs in the eleventh pass's `make isb_core-final`, and a round of last edits
@@ -458,7 +472,7 @@ the twelve runs of `make test`. `make shift-crossings` lists the paths
 between test-mode trees in shift mode on the routed database.
 
 `make signoff` rebuilds both levels from the sources (synthesis, floorplan,
-placement, tree, routes, the eight ECO rounds, final, GDS, views, the
+placement, tree, routes, the nine ECO rounds, final, GDS, views, the
 chip) and runs `signoff`
 on both, the scan simulation of the final netlist with the delays of the slow
 and the fast corner and the project's own
@@ -472,7 +486,9 @@ pass, on a 2.0 GHz machine of 15 cores, the detailed route stage took 30 min
 checks, and the scan shift simulation 52 min (runs/isb_core-signoff-10.rst).
 For the eleventh pass the ECO rounds took 92, 59, 55, 26, 19, 45, 54 and 34
 min and the sign-off of `isb_core` 34 min (runs/isb_core-eco-11.rst,
-runs/isb_core-signoff-11.rst).
+runs/isb_core-signoff-11.rst). In rebuild-4 the detailed route took 38 min and
+its first seven ECO rounds 70, 47 and 53 min on 8 threads, then 14, 15, 31
+and 38 min on 14 threads (runs/rebuild.rst).
 `make views` gathers the hand-off views in build/views: each level's GDS,
 netlist, SPEF for the slow, typical and fast corners and its func and shift
 SDCs, and `isb_core`'s LEF and Liberty for the three corners. `make
